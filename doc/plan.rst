@@ -1,0 +1,406 @@
+Kerf-MBF plan
+=============
+
+Kerf-MBF is the receive micro-beamformer tile of a 2-D matrix-array ultrasound
+probe chip in ASAP7. Nine tiles sit under a 48 x 48 element array, so one tile
+serves a 16 x 16 patch. The analog front end sends one delta-modulator bit per
+element every other cycle. The tile delays each element's bitstream on its own
+dynamic-focus pointer, decodes the bits into 14-bit samples, forms 16 subarray
+sums, decimates them by eight and sends one 16-bit sample per cycle to the
+cable serializer. The behaviour at the ports is specified in the interface
+document. This document gives the structure, the derivation of the main sizes
+and margins, the floorplan and the clocking.
+
+Delays are applied as whole-cycle delays on the undecimated bitstream, as in
+"Ultrasonic Beamforming with Delta-Sigma Modulators" (abstract and section 1).
+Dynamic focusing then repeats or drops single bits, which breaks the
+synchronization between modulator and decoder and costs SNR, as the same paper
+(abstract and section 5) and "Sigma-Delta Beamformers for Medical Ultrasound"
+(section 5.1) describe. The accumulators here apply both steps of a dropped
+sample and none of a repeated one, which keeps the decoder in step. The
+reference model measures the difference (see the model document).
+
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Item
+     - Value
+   * - Top level
+     - ``mbf_tile``, with partitions ``u_part0`` to ``u_part3`` from west to east
+   * - Partition
+     - ``mbf_part``, one netlist and one layout, placed four times in R0
+   * - Clock
+     - ``clk``, 941 ps (1.0625 GHz) in mode ``func``, 10 ns in mode ``shift``
+   * - Reset
+     - ``rst_n``, active low, synchronous
+   * - Sizing parameter
+     - ``LANES`` of ``mbf_part``, 32
+   * - Macros
+     - 32 ``fakeregfile_64x64`` (8 per partition), 3 ``fakeram_256x128`` at the top
+
+
+Rates
+-----
+
+The element rate is LANES / 64 of the clock, 531.25 MS/s at LANES = 32, which
+matches the front end's one bit per element every other cycle. At LANES = 32
+each accumulator lane serves two elements, one per cycle, and every element is
+updated once per sample. Four adder trees give one sum per subarray every two
+cycles, which the sum port carries as two pairs. After decimation by eight, the
+16 streams give 16 samples every 16 cycles, one uplink word per cycle.
+
+At LANES = 16 each lane serves four elements, an update covers two samples,
+and the delay engine adds twice the rate. The uplink then carries 500 samples
+per thousand cycles, the specification's minimum.
+
+
+Partition
+---------
+
+The partition has four slices, one per subarray, from west to east. Each slice
+holds two delay-line macros, the read scheduling and prefetch of their 16
+elements, 16 delay engines, LANES / 4 accumulator lanes and one adder tree. The
+front-end capture and the parameter receiver serve all four slices.
+
+Delay lines
+~~~~~~~~~~~
+
+A ``fakeregfile_64x64`` holds 4,096 bits, which is eight elements by 512
+samples. Bit 8k + j of word w is sample 8w + j of the macro's slot k. The write
+pointer wp counts samples modulo 512. In every write cycle each macro takes
+one write at word wp / 8 with a mask that selects bit wp mod 8 of each slot, so
+the eight elements' bits of one sample are written together. A delay line of
+512 samples covers 964 ns of delay.
+
+Reads use the other port. Each macro does at most one 64-bit read per cycle,
+and gives it to its eight slots in a fixed rotation, so each element has a read
+opportunity every eight cycles. An element keeps two 8-bit slices, the word
+that holds its read pointer and the next one. When it moves past the end of a
+slice, that slice is refilled with the word after the newest one at the
+element's next opportunity. The read data arrive in the cycle after the read
+and are captured at the end of it.
+
+At the rate limit of 0.25 an element consumes at most five samples in eight
+cycles at LANES = 32 (four updates, at most one skip). Between leaving a slice
+and the refill there are at most eight cycles of waiting and two of read, in
+which the element consumes at most seven samples, while the slice it works in
+holds at least seven. The prefetch therefore never runs dry. A checker in the
+RTL asserts this in every simulation.
+
+Delay limits
+~~~~~~~~~~~~
+
+The delay d of an element is the distance in samples from the sample that the
+front end presents to the one that the element reads. It is held between 32 and
+480 samples, for these reasons:
+
+* Minimum. The word after the current one is read as early as the cycle after
+  the element enters the current word, and must be fully written by then. With
+  d samples of delay the newest written sample is about d - 1 samples ahead of
+  the read pointer, and the next word ends at most 15 samples ahead, so d must
+  exceed 16. During a line load the start words are read up to 19 cycles
+  (ten samples) before the commit, against the origin of the new line, which
+  requires d of at least 26. The limit of 32 adds a margin of six samples.
+* Maximum. A word must be read before the write pointer comes round to it
+  again, 512 samples later. The next word is read within ten cycles (five
+  samples) of entering the current one, so d + 8 + 5 must stay below 512.
+  During a load the start words are read up to ten samples before the origin,
+  which allows d up to 500. The limit of 480 adds a margin of 20 samples.
+
+Within these limits a read and the write of one word never fall in one cycle,
+because the words that an element reads are at least two words behind the
+write.
+
+Delay engine
+~~~~~~~~~~~~
+
+Each element has its own engine. At every update it adds 32 / LANES times the
+rate to a 16-bit phase. A carry consumes one sample more than the nominal count
+(a skip), a borrow one fewer (a repeat). With the rate's magnitude below 0.25,
+32 / LANES times the rate stays below one, so one update has at most one carry
+or borrow. The engine also tracks the delay and turns a skip or repeat that
+would leave the limits into a nominal step.
+
+Accumulator lanes
+~~~~~~~~~~~~~~~~~
+
+A lane applies each consumed bit once, with its leak, up by the step for a one
+and down for a zero, and saturates to 14 bits. A skip applies two bits in
+sequence within one cycle. A repeat applies none and holds the output, so the
+decoder stays in step with the modulator.
+
+Latency from delay line to sum port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The limit is 10 cycles from an element's bit leaving its prefetch slice to its
+subarray sum at the partition port. Update n of the lane's first element is in
+cycle U = C + 2n and of its second in U + 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Step
+     - First element
+     - Second element
+   * - Bit selection and step count, registered
+     - U
+     - U + 1
+   * - Accumulator update
+     - U + 1
+     - U + 2
+   * - Wait for the lane's second element
+     - U + 2
+     -
+   * - Adder tree stage 1 (two adder levels)
+     - U + 3
+     - U + 3
+   * - Adder tree stage 2 (two adder levels)
+     - U + 4
+     - U + 4
+   * - Sum port register, pair 0 and pair 1
+     - U + 5, U + 6
+     - U + 5, U + 6
+   * - At the port, pair 0 and pair 1
+     - U + 6, U + 7
+     - U + 6, U + 7
+
+The longest path is seven cycles, three under the limit. At LANES = 16 the wait
+is three cycles longer and the longest path is nine.
+
+Line load
+~~~~~~~~~
+
+At a line start the top reads the 16 groups of the line and sends them to all
+four partitions in 16 consecutive cycles. Group g holds one element of each
+slice, alternating between the slice's two macros from one group to the next,
+so each macro receives a new element every second cycle and can read both of
+its start words in those two cycles. The running line stops when group 0
+arrives. Each element computes its start pointer in the cycle after its entry
+arrives, against the origin sample W0 that the commit will see, and its two
+slices are refilled in the two cycles after that.
+
+.. list-table:: Line-start timing, cycle 0 is the line-start symbol at the pin
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Cycle
+   * - Downlink pin register holds the symbol, decode drives the focus macro address
+     - 1
+   * - Focus macro output captured in the fan-out register under each partition
+     - 2
+   * - Group 0 at the partition port
+     - 3
+   * - Group 0 in the partition's input register, running line stops
+     - 4
+   * - Start pointers of group 0 registered, first start word read
+     - 5
+   * - Group 15 at the partition port (type 1)
+     - 18
+   * - Start pointers of group 15 registered, first start word read
+     - 20
+   * - Second start word of group 15 read
+     - 21
+   * - Both slices of group 15 in place
+     - 23
+   * - Commit at the next cycle with ``fe_phase`` high
+     - 23 or 24
+
+The commit waits for a fixed phase of the two-cycle update period, so that
+update n of every element falls in the same pair of cycles whatever cycle the
+line-start packet ends in. Without it, a line committed on the other phase
+would pair the first element of each lane at sample n with the second at n + 1
+for the whole line. The cost is at most one cycle, and the total of 24 cycles
+meets the limit.
+
+At the commit every element clears its phase and accumulator and starts from
+its start pointer, and all 256 elements start from the same origin sample.
+
+Fill after reset
+~~~~~~~~~~~~~~~~
+
+The delay-line macros are not reset, so a word that was never written reads
+as unknown in four-state simulation. Each partition holds its accumulators
+clear and its sums invalid until 512 samples have been written after reset.
+No unknown value then reaches a sum, and the tile's outputs are known from the
+first valid sample on.
+
+
+Top level
+---------
+
+The top holds the downlink receiver, the configuration register, three focus
+table macros with their write buffer, the line-start sequencer, the parameter
+fan-out, 16 CIC decimators and the uplink framer, and the timing generator.
+
+A focus table word of 384 bits holds one group of all four partitions. Three
+``fakeram_256x128`` hold 16 lines of 16 groups. A table-write packet carries a
+whole word, which is written into all three macros in one cycle. The macro
+address is driven straight from the packet decode, so the read of group 0
+takes place in the cycle after the line-start symbol is registered.
+
+The CIC decimators are second order with a decimation of eight and a
+differential delay of one. The gain is 8^2 = 64, six bits, so 18-bit sums grow
+to 24 bits, and the uplink carries bits 23 to 8. The integrators of the two
+pairs of a partition share one adder pair per subarray position, since the
+pairs arrive in alternate cycles. Each partition's filter state restarts at the
+first valid sum of a line, which ties the decimation phase to the line's
+origin, so that two identical lines give identical samples whatever cycle they
+start in.
+
+
+Timing budgets
+--------------
+
+The setup uncertainty is 28 ps and the hold uncertainty 8 ps. Cells and nets
+are derated by 5% early and late at both corners, and the macros, which have a
+typical Liberty view only, by 10%. Setup is judged at SS (0.63 V, 100 C) and
+hold at SS and FF. Port budgets count from the mean clock arrival at the
+registers.
+
+.. list-table:: Tile ports
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Port
+     - Delay
+     - Inside the tile
+   * - ``dl_data``
+     - 612 ps in
+     - 941 - 612 - 28 = 301 ps, a register at the pin with no logic before it
+   * - ``ul_data``
+     - 612 ps out
+     - 301 ps from a register at the pin
+   * - ``fe_data``
+     - 425 ps in
+     - 488 ps to the partition input register, of which 60 ps of top wire
+   * - others
+     - 50%
+     - 442 ps
+
+.. list-table:: Partition ports, one set for all four placements
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Port
+     - Delay
+     - Reason
+   * - ``fe_data``
+     - 485 ps in
+     - 425 ps outside the tile and 60 ps of top wire
+   * - ``prm_*``, ``fe_phase``, ``rst_n``
+     - 424 ps in
+     - launched by a top register in the band under the partition, 45% of the period
+   * - ``sum_*``
+     - 424 ps out
+     - captured by a top register under the partition, 45% of the period
+   * - ``scan_*``
+     - 50%
+     - shift at 100 MHz
+
+The top register that launches or captures each partition port stands in the
+band directly under that partition, in a place that is the same for all four
+copies. The partition budgets are therefore the same for every placement.
+Flat timing of the tile with the extracted parasitics of both levels is the
+final judge of these paths.
+
+
+Floorplan
+---------
+
+The tile is a rectangle of about 4:1. The four partitions sit in a row along
+the north edge, where the front-end bits enter, with 4 um channels between
+them that hold no cells. The top's band runs along the south edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Plan
+   * - Partition outline
+     - Fixed from the first synthesis at 54% utilization, counting standard
+       cells with taps and the macros over the core area
+   * - Partition slices
+     - Four of about a quarter of the width, s = 0 to 3 from west to east
+   * - Delay-line macros
+     - Two per slice along the north edge, the west one MY and the east one
+       R0, so that both pin edges face the slice centre
+   * - Partition pins
+     - ``fe_data`` on the north edge above its slice, all others on the south
+       edge, on M5
+   * - Band
+     - About 92 um high, set by the 84 um focus macros
+   * - Focus macros
+     - Under the boundaries between partitions 0 and 1, 1 and 2, 2 and 3, so
+       that each partition's field comes from the nearest macro
+   * - Top logic
+     - A CIC group and a fan-out stage under each partition; the downlink
+       receiver, framer and link pins at the centre of the south edge
+
+Macros are never rotated by 90 degrees, because the process fixes the poly
+direction. Every macro pin is on M4 on one vertical edge, and the logic that
+the pins serve is placed on that side, with room for hold buffers. The band's
+unused area holds decoupling cells.
+
+.. list-table:: Layers
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Level
+     - Signals
+     - Power
+   * - ``mbf_part``
+     - M1 to M6
+     - M1 rails, M5 and M6 straps, supply pins on M6
+   * - ``mbf_tile``
+     - M1 to M7
+     - M7 straps onto the partition pins, M8 and M9 grid
+
+
+Clocking and reset
+------------------
+
+``clk`` enters at the centre of the south edge. The top's tree drives its own
+registers, the three focus macros and the ``clk`` pin of each partition, where
+the partition's own tree takes over. The top's tree is balanced against the
+insertion delay that the partition's timing view gives, so that registers on
+both sides of a partition port see the same mean arrival. The macros' clock
+pins are taken off the macro tree and placed on the register tree, so that the
+macros are clocked with the registers that drive and capture them.
+
+Every clock gate is an ICG cell behind one wrapper, with its test enable on
+``scan_en``. No register has an asynchronous reset. ``rst_n`` is registered at
+the pin, and a second register in the band under each partition drives the
+partition's ``rst_n``, which the partition registers once more. The depth is
+the same for all four partitions, so a line start in the first cycle after
+reset reaches the partitions in their first cycle out of reset.
+
+
+Scan
+----
+
+Every flop is a scan flop. Each partition has four chains on ``scan_in[3:0]``
+and ``scan_out[3:0]``, and the top four of its own. At the tile, chains 4p to
+4p + 3 belong to partition p and 16 to 19 to the top. Chains are stitched by
+placement after a first global placement and balanced within 5% in length
+inside each level. They cannot be balanced across levels, since a partition
+holds about twice as many flops per chain as the top. Shift runs at 100 MHz.
+
+
+Power
+-----
+
+The static IR-drop limit of 3% per rail is shared as 2% inside the partition
+and 1% in the top, since the drops of the two levels add. The top's grid is
+fed at both ends of every M9 strap, where the chip grid continues. The tile's
+analysis takes each partition's own power, from the partition's sign-off run
+on the workload, at its supply pins. Each ``fakeregfile_64x64`` is taken at
+1.2 mW and each ``fakeram_256x128`` at 3.0 mW. Only typical Liberty exists for
+the macros, so every figure that rests on them is an estimate.
