@@ -1,0 +1,165 @@
+include tools/tools.mk
+
+BUILD := build/flow
+PART := mbf_part
+TILE := mbf_tile
+PART_JSON ?= designs/mbf_part.json
+TILE_JSON ?= design.json
+STAMP := python3 flow/stamp.py
+PYTHON := python3
+VIEWER := QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+MODES := func shift
+
+export FLOW_HOME ?= /opt/orfs/flow
+
+.PHONY: FORCE all synth-part floorplan-part grid-part gplace-part place-part views-part \
+        synth-tile floorplan-tile grid-tile gplace-tile place-tile \
+        check-part check-tile equiv-part ci-flow test-check-floorplan clean-flow
+
+all: place-tile
+
+# $(1) design, $(2) build folder, $(3) design description, $(4) files that the level's views add
+define level_rules
+
+$(2)/files.txt: FORCE
+	@mkdir -p $(2)
+	@$(PYTHON) flow/files.py $(3) > $$@.new
+	@cmp -s $$@.new $$@ || mv $$@.new $$@
+	@rm -f $$@.new
+
+# synthesis
+$(2)/1_synth.stamp: FORCE $(2)/files.txt $(4)
+	@$(STAMP) $$@ @$(2)/files.txt tools/synth.tcl flow/settings/common.tcl flow/settings/$(1).tcl \
+	    constraints/$(1).sdc constraints/$(1).func.sdc $(4)
+
+$(2)/1_synth.v: $(2)/1_synth.stamp
+	@echo "synthesis of $(1)"
+	@rm -rf $(2)/synth
+	@$(SYNTH_RUN) $(1) $(2)/files.txt $(2)/synth > $(2)/1_synth.log 2>&1 || (tail -20 $(2)/1_synth.log; exit 1)
+	@cp $(2)/synth/$(1).v $$@
+
+# floorplan with the scan swap
+$(2)/2_floorplan.stamp: FORCE $(2)/1_synth.v $(4)
+	@$(STAMP) $$@ $(2)/1_synth.v flow/open.tcl flow/$(1)/floorplan.tcl flow/scan_swap.tcl \
+	    flow/settings/common.tcl flow/settings/$(1).tcl constraints/$(1).sdc constraints/$(1).func.sdc $(4)
+
+$(2)/2_floorplan.odb: $(2)/2_floorplan.stamp
+	@echo "floorplan of $(1)"
+	@DESIGN=$(1) NETLIST=$(2)/1_synth.v OUTPUT=$(2)/2_floorplan \
+	    $(PNR_RUN) flow/$(1)/floorplan.tcl > $(2)/2_floorplan.log 2>&1 || (tail -20 $(2)/2_floorplan.log; exit 1)
+
+# power grid
+$(2)/3_grid.stamp: FORCE $(2)/2_floorplan.odb
+	@$(STAMP) $$@ $(2)/2_floorplan.odb flow/open.tcl flow/$(1)/pdn.tcl flow/settings/common.tcl flow/settings/$(1).tcl
+
+$(2)/3_grid.odb: $(2)/3_grid.stamp
+	@echo "power grid of $(1)"
+	@DESIGN=$(1) DATABASE=$(2)/2_floorplan.odb OUTPUT=$(2)/3_grid \
+	    $(PNR_RUN) flow/$(1)/pdn.tcl > $(2)/3_grid.log 2>&1 || (tail -20 $(2)/3_grid.log; exit 1)
+
+# global placement with the scan chains
+$(2)/4_place.stamp: FORCE $(2)/3_grid.odb
+	@$(STAMP) $$@ $(2)/3_grid.odb flow/open.tcl flow/place.tcl flow/scan_stitch.tcl \
+	    flow/settings/common.tcl flow/settings/$(1).tcl
+
+$(2)/4_place.odb: $(2)/4_place.stamp
+	@echo "global placement of $(1)"
+	@DESIGN=$(1) DATABASE=$(2)/3_grid.odb OUTPUT=$(2)/4_place \
+	    $(PNR_RUN) flow/place.tcl > $(2)/4_place.log 2>&1 || (tail -20 $(2)/4_place.log; exit 1)
+
+# placement repair
+$(2)/5_repair.stamp: FORCE $(2)/4_place.odb
+	@$(STAMP) $$@ $(2)/4_place.odb flow/open.tcl flow/repair.tcl flow/settings/common.tcl flow/settings/$(1).tcl
+
+$(2)/5_repair.odb: $(2)/5_repair.stamp
+	@echo "placement repair of $(1)"
+	@DESIGN=$(1) DATABASE=$(2)/4_place.odb OUTPUT=$(2)/5_repair \
+	    $(PNR_RUN) flow/repair.tcl > $(2)/5_repair.log 2>&1 || (tail -20 $(2)/5_repair.log; exit 1)
+
+# placed timing, area and cells, in each mode
+$(2)/reports/placed.%.metrics: $(2)/5_repair.odb flow/report.tcl constraints/$(1).%.sdc
+	@mkdir -p $(2)/reports
+	@DESIGN=$(1) DATABASE=$(2)/5_repair.odb MODE=$$* REPORT=$(2)/reports/placed.$$* \
+	    $(PNR_RUN) flow/report.tcl > $(2)/reports/placed.$$*.log 2>&1 || (tail -20 $(2)/reports/placed.$$*.log; exit 1)
+
+$(2)/reports/placed.png: $(2)/5_repair.odb flow/picture.tcl flow/png_palette.py
+	@DESIGN=$(1) DEF=$(2)/5_repair.def IMAGE=$(realpath $(2))/reports/placed.full.png \
+	    $(VIEWER) flow/picture.tcl > $(2)/reports/picture.log 2>&1 || (tail -20 $(2)/reports/picture.log; exit 1)
+	@$(PYTHON) flow/png_palette.py $(2)/reports/placed.full.png $$@
+
+$(2)/reports/summary.txt: $(foreach mode,$(MODES),$(2)/reports/placed.$(mode).metrics) $(2)/reports/placed.png
+	@for mode in $(MODES); do echo "[$$$$mode]"; cat $(2)/reports/placed.$$$$mode.metrics; done > $$@
+	@cat $$@
+
+# placed-design checks of CI
+$(2)/reports/checks.ok: $(2)/4_place.odb flow/check.tcl tools/pnr_log_check.py
+	@mkdir -p $(2)/reports
+	@DESIGN=$(1) DATABASE=$(2)/4_place.odb REPORT=$(2)/reports/checks \
+	    $(PNR_RUN) flow/check.tcl > $(2)/reports/checks.log 2>&1 || (grep -E "FAULT|rror" $(2)/reports/checks.log; exit 1)
+	@$(PNR_LOG_CHECK) $(2)/2_floorplan.log $(2)/3_grid.log $(2)/4_place.log $(2)/reports/checks.log
+	@$(PYTHON) flow/check_floorplan.py --design $(1) --def $(2)/4_place.def --settings flow/settings/$(1).tcl
+	@touch $$@
+
+endef
+
+P := $(BUILD)/$(PART)
+T := $(BUILD)/$(TILE)
+PART_VIEWS := $(P)/views/$(PART).lef $(P)/views/$(PART)_SS.lib $(P)/views/$(PART)_FF.lib
+
+$(eval $(call level_rules,$(PART),$(P),$(PART_JSON),))
+$(eval $(call level_rules,$(TILE),$(T),$(TILE_JSON),$(PART_VIEWS)))
+
+# partition views for the top: an abstract and a timing view per corner
+$(P)/views/$(PART)_%.lib: $(P)/5_repair.odb flow/views.tcl constraints/$(PART).sdc
+	@DESIGN=$(PART) DATABASE=$(P)/5_repair.odb CORNER=$* VIEWS=$(P)/views \
+	    $(PNR_RUN) flow/views.tcl > $(P)/views.$*.log 2>&1 || (tail -20 $(P)/views.$*.log; exit 1)
+
+$(P)/views/$(PART).lef: $(P)/views/$(PART)_SS.lib
+
+# level targets
+synth-part: $(P)/1_synth.v
+floorplan-part: $(P)/2_floorplan.odb
+grid-part: $(P)/3_grid.odb
+gplace-part: $(P)/4_place.odb
+place-part: $(P)/reports/summary.txt
+views-part: $(PART_VIEWS)
+check-part: $(P)/reports/checks.ok
+
+synth-tile: $(T)/1_synth.v
+floorplan-tile: $(T)/2_floorplan.odb
+grid-tile: $(T)/3_grid.odb
+gplace-tile: $(T)/4_place.odb
+place-tile: $(T)/reports/summary.txt
+check-tile: $(T)/reports/checks.ok
+
+# equivalence of the partition's placed netlist with its RTL, in the real
+# folder, since the checker refuses paths through links
+EQUIV_DIR = $(realpath $(P))/equiv
+equiv-part: $(P)/4_place.odb
+	@echo "equivalence of $(PART)"
+	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/ref $(EQUIV_DIR)/netlist
+	@$(SYNTH_REF) --top $(PART) $(addprefix --lib ,$(shell tclsh flow/print_libs.tcl SS)) \
+	    --remove-port scan_out -o $(EQUIV_DIR)/ref/reference.v $(shell cat $(P)/files.txt) > $(P)/equiv.log 2>&1
+	@DESIGN=$(PART) DATABASE=$(P)/4_place.odb OUTPUT=$(EQUIV_DIR)/netlist/netlist.v \
+	    $(PNR_RUN) flow/equiv_netlist.tcl >> $(P)/equiv.log 2>&1
+	@cp -r $(P)/synth/stages $(EQUIV_DIR)/stages
+	@sed -e "s|@TOP@|$(PART)|" \
+	    -e "s|@LIBERTY@|$(shell tclsh flow/print_libs.tcl SS | sed "s/.*/'&'/" | paste -sd, -)|" \
+	    $(EQUIV_TEMPLATE) > $(EQUIV_DIR)/job.yaml
+	@cd $(EQUIV_DIR) && $(EQUIV_RUN) job.yaml > run.log 2>&1 || (tail -20 run.log; exit 1)
+	@tail -3 $(EQUIV_DIR)/run.log
+
+# CI: the partition through global placement, its checks and equivalence
+ci-flow: check-part
+	@$(MAKE) --no-print-directory equiv-part
+
+# The floorplan check must fail on this case: a turned macro, a pin on the
+# wrong edge, a cell in a keep-out and unbalanced chains.
+test-check-floorplan:
+	@if $(PYTHON) flow/check_floorplan.py --design $(PART) --def tests/cases/check_floorplan/bad_part.def \
+	    --settings flow/settings/$(PART).tcl > $(BUILD)/test-check-floorplan.log 2>&1; \
+	then echo "floorplan check passed a bad floorplan"; exit 1; \
+	else cat $(BUILD)/test-check-floorplan.log; echo "floorplan check failed as expected"; fi
+
+clean-flow:
+	rm -rf $(BUILD)

@@ -1,0 +1,30 @@
+source flow/open.tcl
+
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name Core -power VDD -ground VSS
+
+# Rails on M1 and M2 under every row, straps on M5 and M6, and the supply
+# pins on M6 where the top's M7 straps land.
+define_pdn_grid -name core -voltage_domains Core -pins M6
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 {*}$m5_strap -pitch $strap_pitch
+add_pdn_stripe -grid core -layer M6 {*}$m6_strap -pitch $strap_pitch
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# delay-line macros take their supply from the M5 straps
+define_pdn_grid -name delay_lines -voltage_domains Core -macro -cells $delay_line_master \
+    -halo [lrepeat 4 $macro_grid_halo]
+add_pdn_connect -grid delay_lines -layers {M4 M5}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $::env(OUTPUT).odb
+write_def $::env(OUTPUT).def

@@ -1,0 +1,98 @@
+# Chains are cut from the flops in order of x, each chain an equal share.
+# Within a chain the western half runs north in a snake and the eastern half
+# comes back south, so that both ends lie near the south edge where the
+# scan ports are.
+set block [ord::get_db_block]
+set band [ord::microns_to_dbu 5.0]
+
+set flops {}
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SI] eq "NULL"} continue
+    lassign [$inst getLocation] x y
+    lappend flops [list $x $y $inst]
+}
+set flops [lsort -integer -index 0 $flops]
+set total [llength $flops]
+if {$total < $scan_chain_count} {
+    error "scan: only $total flops for $scan_chain_count chains"
+}
+
+proc snake {flops band direction} {
+    set rows {}
+    foreach flop $flops {
+        dict lappend rows [expr {[lindex $flop 1] / $band}] $flop
+    }
+    set order [lsort -integer [dict keys $rows]]
+    if {$direction eq "south"} {
+        set order [lreverse $order]
+    }
+    set result {}
+    set east 1
+    foreach row $order {
+        set sorted [lsort -integer -index 0 [dict get $rows $row]]
+        if {!$east} {
+            set sorted [lreverse $sorted]
+        }
+        lappend result {*}$sorted
+        set east [expr {!$east}]
+    }
+    return $result
+}
+
+proc port_net {block name} {
+    set term [$block findBTerm $name]
+    if {$term eq "NULL"} {
+        error "scan: no port $name"
+    }
+    set net [$term getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $term connect $net
+    }
+    return $net
+}
+
+set lengths {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set first [expr {$chain * $total / $scan_chain_count}]
+    set last [expr {($chain + 1) * $total / $scan_chain_count - 1}]
+    set members [lrange $flops $first $last]
+    set middle [expr {[llength $members] / 2}]
+    set order [concat [snake [lrange $members 0 [expr {$middle - 1}]] $band north] \
+                      [snake [lrange $members $middle end] $band south]]
+
+    set port [expr {$scan_first_port + $chain}]
+    set previous [port_net $block "scan_in\[$port\]"]
+    foreach flop $order {
+        set inst [lindex $flop 2]
+        [$inst findITerm SI] connect $previous
+        set previous [[$inst findITerm QN] getNet]
+    }
+
+    # The scan output is tied low in the RTL. Its tie cell goes, and the
+    # port moves onto the last flop's output net.
+    set out_term [$block findBTerm "scan_out\[$port\]"]
+    set old_net [$out_term getNet]
+    $out_term disconnect
+    if {$old_net ne "NULL"} {
+        foreach iterm [$old_net getITerms] {
+            set driver [$iterm getInst]
+            if {[$iterm isOutputSignal] && [[$driver getMaster] getName] ne "" && [llength [$driver getITerms]] > 0} {
+                $iterm disconnect
+                if {[string match TIE* [[$driver getMaster] getName]]} {
+                    set in_use 0
+                    foreach other [$driver getITerms] {
+                        if {[$other getNet] ne "NULL"} { set in_use 1 }
+                    }
+                    if {!$in_use} { odb::dbInst_destroy $driver }
+                }
+            }
+        }
+        if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
+            odb::dbNet_destroy $old_net
+        }
+    }
+    $out_term connect $previous
+    lappend lengths [llength $order]
+}
+puts "scan chains: $lengths"

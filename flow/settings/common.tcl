@@ -1,0 +1,50 @@
+# kit
+set platform_dir [file join $::env(FLOW_HOME) platforms asap7]
+set lef_dir $platform_dir/lef
+set lib_dir $platform_dir/lib/NLDM
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set site asap7sc7p5t
+set vt_names {RVT LVT SLVT}
+set vt_suffixes {R L SL}
+
+set cell_lefs {}
+foreach suffix $vt_suffixes {
+    lappend cell_lefs $lef_dir/asap7sc7p5t_28_${suffix}_1x_220121a.lef
+}
+
+# Liberty by corner: SS for setup, FF for hold
+foreach corner {SS FF} {
+    set libs($corner) {}
+    foreach vt $vt_names {
+        foreach group {INVBUF SIMPLE AO OA SEQ} {
+            lappend libs($corner) [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*]] end]
+        }
+    }
+}
+
+# macros, typical view only
+set macro_masters {fakeregfile_64x64 fakeram_256x128}
+set macro_lefs [lmap master $macro_masters { file join $lef_dir $master.lef }]
+set macro_libs [lmap master $macro_masters { file join $lib_dir $master.lib }]
+
+# Cells kept out of synthesis and repair. The sub-x1 sizes are left out as
+# in the kit's reference flow to keep pin density routable. DFFHQx4 has no
+# scan twin, and scan and clock-gate cells enter only by the scan swap and
+# the RTL's own instances.
+set dont_use_cells {
+    *x1p*_ASAP7* *xp*_ASAP7*
+    DFFHQx4_* DFFLQ* DFFLQN* DFFASRHQN* DHL* DLL*
+    SDF* ICG*
+}
+set tie_high {TIEHIx1_ASAP7_75t_R H}
+set tie_low {TIELOx1_ASAP7_75t_R L}
+
+# scan
+set scan_swap {
+    DFFHQNx1 SDFHx1
+    DFFHQNx2 SDFHx2
+    DFFHQNx3 SDFHx3
+}
+
+# run
+set thread_count 4

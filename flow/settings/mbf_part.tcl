@@ -1,0 +1,57 @@
+# synthesis
+set synth_effort medium
+set synth_blackboxes {}
+set synth_keep_modules {}
+set synth_extra_libs {}
+
+# views of other levels
+set block_lefs {}
+set block_libs(SS) {}
+set block_libs(FF) {}
+
+# floorplan
+# The first synthesis gave 4,377 um2 of cells, 48 um2 of taps and 1,873 um2
+# of macros. At 54% that needs 11,660 um2 of core, which 160 x 76 um gives
+# while the tile keeps a 92 um band.
+set die_width 160.0
+set die_height 76.0
+set core_margin 1.08
+set slice_count 4
+set delay_line_master fakeregfile_64x64
+set delay_line_slice {g_slice\[(\d+)\]}
+set delay_line_sides {u_line_west u_line_east}
+set macro_keepout 1.0
+set pin_layer M5
+set side_pin_layer M4
+set fe_pin_inset 10.0
+set tap_distance 25
+set tap_master TAPCELL_ASAP7_75t_R
+
+# power grid
+set rail_width 0.018
+set strap_pitch 5.4
+set m5_strap {-width 0.12 -spacing 0.072 -offset 0.3}
+set m6_strap {-width 0.288 -spacing 0.096 -offset 0.513}
+set macro_grid_halo 1.0
+
+# placement
+set place_density 0.62
+set place_seed 1
+set scan_chain_count 4
+set scan_first_port 0
+
+# placement repair
+set setup_margin 0
+set max_utilization 80
+
+# picture, in um per pixel
+set picture_resolution 0.25
+
+# targets held by the floorplan check
+# The outline holds the synthesized netlist at 54%. The scan swap and the
+# repairs add some 5 points by placement, so the placed design may lie
+# between 52% and 62%.
+set utilization_range {0.52 0.62}
+set signal_layers M2-M6
+set clock_layers M4-M6
+set supply_pin_layer M6

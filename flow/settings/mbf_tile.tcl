@@ -1,0 +1,65 @@
+# synthesis
+set synth_effort medium
+set synth_blackboxes {mbf_part}
+set synth_keep_modules {mbf_cic mbf_prm_fanout mbf_dl_rx mbf_framer mbf_focus_table mbf_line_seq mbf_config mbf_timing_gen}
+set synth_extra_libs [glob -nocomplain build/flow/mbf_part/views/mbf_part_SS.lib]
+
+# views of the placed partition
+set block_lefs {build/flow/mbf_part/views/mbf_part.lef}
+set block_libs(SS) {build/flow/mbf_part/views/mbf_part_SS.lib}
+set block_libs(FF) {build/flow/mbf_part/views/mbf_part_FF.lib}
+
+# floorplan
+set die_width 660.0
+set die_height 170.0
+set core_margin 1.08
+set partition_master mbf_part
+set partition_count 4
+set partition_index {u_part(\d+)}
+set partition_channel 4.0
+set focus_master fakeram_256x128
+set focus_index {u_ram(\d+)}
+set focus_orientations {R0 R0 MY}
+set macro_keepout 1.0
+set pin_layer M5
+set side_pin_layer M4
+set link_pin_span 120.0
+
+# Each partition's CIC group and parameter fan-out are held in a strip of
+# the band right under it, the link logic at the centre of the south edge.
+# The rest of the band stays open to the other top logic.
+set column_groups {u_cic u_fanout}
+set column_height 40.0
+set link_groups {u_dl_rx u_framer}
+set link_region_width 120.0
+set link_region_height 30.0
+set tap_distance 25
+set tap_master TAPCELL_ASAP7_75t_R
+
+# power grid
+set rail_width 0.018
+set strap_pitch 5.4
+set m5_strap {-width 0.12 -spacing 0.072 -offset 0.3}
+set m6_strap {-width 0.288 -spacing 0.096 -offset 0.513}
+set m7_strap {-width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0}
+set m8_strap {-width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0}
+set m9_strap {-width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0}
+set macro_grid_halo 1.0
+
+# placement
+set place_density 0.55
+set place_seed 1
+set scan_chain_count 4
+set scan_first_port 16
+
+# placement repair
+set setup_margin 0
+set max_utilization 80
+
+# picture, in um per pixel
+set picture_resolution 0.25
+
+# targets held by the floorplan check
+set signal_layers M2-M7
+set clock_layers M4-M7
+set supply_pin_layer M9

@@ -1,0 +1,11 @@
+# The driver on the ports stays out of the timing view, which would
+# otherwise count it into every arc.
+set ideal_drivers 1
+source flow/open.tcl
+file mkdir $::env(VIEWS)
+
+estimate_parasitics -placement
+write_timing_model -library_name ${design}_$corner $::env(VIEWS)/${design}_$corner.lib
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $::env(VIEWS)/$design.lef
+}
