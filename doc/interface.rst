@@ -357,11 +357,18 @@ value that never overflows.
 Sum n is valid when every element of the partition has made update n before
 the line stops and the delay lines are full. The line stops in the cycle after
 the next load's group 0 reaches the partition (cycle 4 of the next line
-start); no update takes place from then until the next commit. The delay
-lines are full once sample 511 has been written: for a line whose early
-updates come first, every update n with W0 + N n < 512 leaves the accumulators
-clear and its sum is not valid. Accumulation starts from zero at the first
-valid sum, n0.
+start), and no update takes place from then until the next commit. An update
+counts only if the line has not stopped by the last cycle of its update
+period, C + 2N n + 2N - 1. With P0' the cycle in which the next load's group 0
+reaches the partition (cycle 3 of the next line start), sum n is therefore
+valid exactly when
+
+    W0 + N n >= 512   and   C + 2N n + 2N - 1 <= P0'
+
+The first condition is the fill after reset: the delay lines are full once
+sample 511 has been written, and every earlier update leaves the accumulators
+clear. Accumulation starts from zero at the first valid sum, n0. Sums whose
+output cycle falls after a reset are lost.
 
 
 Partition ports
@@ -390,7 +397,9 @@ Partition ports
      - in
      - 1
      - south
-     - The tile's ``fe_phase`` one cycle late. Marks write cycles.
+     - The tile's ``fe_phase`` one cycle late, so low up to the partition's
+       t0 + 2 and then toggling in every cycle. Marks write cycles. The
+       partition relies on this pattern.
    * - ``fe_data``
      - in
      - 64
@@ -468,8 +477,9 @@ At LANES = 32, sum n of subarrays 0 and 1 leaves the partition with
 ``sum_pair`` = 0 in cycle C + 2n + 6, and sum n of subarrays 2 and 3 with
 ``sum_pair`` = 1 in cycle C + 2n + 7. At LANES = 16 the pairs leave in cycles
 C + 4n + 8 and C + 4n + 9. ``sum_valid`` is high exactly in the cycles of valid
-sums. The path from an element's sample leaving its prefetch slice to the sum
-at the port is at most 7 cycles at LANES = 32 and 9 at LANES = 16, within the
+sums. In other cycles ``sum_pair`` is low and ``sum_data`` is undefined.
+The path from an element's sample leaving its prefetch slice to the sum at the
+port is at most 7 cycles at LANES = 32 and 9 at LANES = 16, within the
 limit of 10.
 
 

@@ -48,15 +48,26 @@ Rates
 -----
 
 The element rate is LANES / 64 of the clock, 531.25 MS/s at LANES = 32, which
-matches the front end's one bit per element every other cycle. At LANES = 32
-each accumulator lane serves two elements, one per cycle, and every element is
-updated once per sample. Four adder trees give one sum per subarray every two
-cycles, which the sum port carries as two pairs. After decimation by eight, the
-16 streams give 16 samples every 16 cycles, one uplink word per cycle.
+matches the front end's one bit per element every other cycle. All 64 elements
+of a partition decide their update in the same cycle, once every 64 / LANES
+cycles, and every update covers 32 / LANES samples nominally. Four adder
+trees give one sum per subarray per update, which the sum port carries as two
+pairs. After decimation by eight, the 16 streams give 16 samples every 16
+cycles at LANES = 32, one uplink word per cycle.
 
-At LANES = 16 each lane serves four elements, an update covers two samples,
-and the delay engine adds twice the rate. The uplink then carries 500 samples
-per thousand cycles, the specification's minimum.
+At LANES = 16 an update covers two samples, the delay engine adds twice the
+rate, and the uplink carries 500 samples per thousand cycles, the
+specification's minimum.
+
+LANES is 32. The first synthesis gave 30,703 cells for the partition at
+LANES = 32 and 29,366 at LANES = 16 (run 1 in the run records). The
+difference is small because the size lies in per-element state (delay
+engines with their parameters, prefetch slices and accumulators), which
+LANES does not change, and because each element has its own accumulator step
+(see below), so no lanes are shared at either value. LANES = 16 would bring the
+partition 1,337 cells nearer the estimate of 26,000 and still leave it 13%
+over, at the cost of half the throughput, exactly at the minimum. The
+partition is therefore built at LANES = 32, 18% over the estimate.
 
 
 Partition
@@ -64,7 +75,7 @@ Partition
 
 The partition has four slices, one per subarray, from west to east. Each slice
 holds two delay-line macros, the read scheduling and prefetch of their 16
-elements, 16 delay engines, LANES / 4 accumulator lanes and one adder tree. The
+elements, 16 delay engines, 16 accumulators and one adder tree. The
 front-end capture and the parameter receiver serve all four slices.
 
 Delay lines
@@ -126,52 +137,53 @@ rate to a 16-bit phase. A carry consumes one sample more than the nominal count
 or borrow. The engine also tracks the delay and turns a skip or repeat that
 would leave the limits into a nominal step.
 
-Accumulator lanes
-~~~~~~~~~~~~~~~~~
+Accumulators
+~~~~~~~~~~~~
 
-A lane applies each consumed bit once, with its leak, up by the step for a one
-and down for a zero, and saturates to 14 bits. A skip applies two bits in
-sequence within one cycle. A repeat applies none and holds the output, so the
-decoder stays in step with the modulator.
+Each element has its own 14-bit accumulator and one step datapath, which
+applies one consumed bit per cycle with its leak, up by the step for a one and
+down for a zero, and saturates to 14 bits. An update that consumes k bits
+applies them in the k cycles after it. A repeat applies none and holds the
+output, so the decoder stays in step with the modulator.
+
+The plan first shared one lane between two elements (LANES = 32), applying a
+skip's two bits in one cycle. Two chained leak, add and saturate steps take
+about 30 gate levels, and three at LANES = 16 about 45, against about 25 in a
+941 ps stage. Sharing a single-step datapath between two elements would need
+two steps per cycle, so each element keeps its own. The 64 datapaths equal
+the 32 two-step lanes of the plan in logic, and the latency is unchanged.
 
 Latency from delay line to sum port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The limit is 10 cycles from an element's bit leaving its prefetch slice to its
-subarray sum at the partition port. Update n of the lane's first element is in
-cycle U = C + 2n and of its second in U + 1.
+subarray sum at the partition port. Every element decides update n in cycle
+U = C + 2n at LANES = 32.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 70 30
 
    * - Step
-     - First element
-     - Second element
-   * - Bit selection and step count, registered
+     - Cycle
+   * - Step count and bit selection, registered
      - U
+   * - First consumed bit applied
      - U + 1
-   * - Accumulator update
-     - U + 1
+   * - Second consumed bit applied (skip)
      - U + 2
-   * - Wait for the lane's second element
-     - U + 2
-     -
    * - Adder tree stage 1 (two adder levels)
-     - U + 3
      - U + 3
    * - Adder tree stage 2 (two adder levels)
      - U + 4
-     - U + 4
    * - Sum port register, pair 0 and pair 1
-     - U + 5, U + 6
      - U + 5, U + 6
    * - At the port, pair 0 and pair 1
      - U + 6, U + 7
-     - U + 6, U + 7
 
-The longest path is seven cycles, three under the limit. At LANES = 16 the wait
-is three cycles longer and the longest path is nine.
+The longest path is seven cycles, three under the limit. At LANES = 16 an
+update applies up to three bits and lasts four cycles, and the longest path is
+nine.
 
 Line load
 ~~~~~~~~~
@@ -212,12 +224,13 @@ slices are refilled in the two cycles after that.
    * - Commit at the next cycle with ``fe_phase`` high
      - 23 or 24
 
-The commit waits for a fixed phase of the two-cycle update period, so that
-update n of every element falls in the same pair of cycles whatever cycle the
-line-start packet ends in. Without it, a line committed on the other phase
-would pair the first element of each lane at sample n with the second at n + 1
-for the whole line. The cost is at most one cycle, and the total of 24 cycles
-meets the limit.
+The commit waits for the cycle in which ``fe_phase`` is high, so that the
+update cycles keep one phase against the write cycles whatever cycle the
+line-start packet ends in, and the origin sample is the one presented in the
+commit cycle. With the shared lanes of the first plan, a commit on the other
+phase would also have paired one element of each lane at sample n with the
+other at n + 1 for the whole line. The wait costs at most one cycle, and the
+total of 24 cycles meets the limit.
 
 At the commit every element clears its phase and accumulator and starts from
 its start pointer, and all 256 elements start from the same origin sample.

@@ -1,0 +1,174 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements, by working concrete
+cases through it: area and pins against the floorplan, timing budgets across
+levels and corners, the clock and power plans, and the design's own hazards.
+Each fault below comes with the case that shows it, its fix, and the test or
+run that covers it. Bench runs are named by their plusargs (``test=NAME``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At a commit the prefetch slices still hold words at the old pointer.
+       With an 8-cycle rotation, the last element of a macro gets its first
+       new bit at cycle 31 after the line-start packet, against the limit of
+       24, and old-line bits reach the cleared accumulators.
+     - high
+     - Start pointers are computed as each entry arrives, against the origin
+       that the commit will see. Refill reads take priority over the rotation
+       during a load, and the four elements of a group lie in four macros.
+       The running line stops when group 0 arrives. The focus macro address
+       comes straight from the packet decode.
+     - Bench run ``test=linestart``: new pointers on bit 7 of a word and on
+       the last rotation slot, ``FIGURE line_start_cycles``, asserted at most
+       24.
+   * - R2
+     - At LANES = 16 an update covers two samples, but an engine that adds
+       the rate once moves a delay of rate 1/16 by 64 samples over 2,048
+       samples instead of 128.
+     - high
+     - The engine adds 32 / LANES times the rate per update. With the rate
+       below 0.25 there is still at most one carry or borrow.
+     - Unit test of the delay engine at LANES = 16 and 32 against the model.
+   * - R3
+     - At LANES = 16 the uplink carries exactly 500 samples per thousand
+       cycles, the minimum, and a window that includes the fill after reset
+       reads about 499.
+     - medium
+     - The figure is counted inside one line, after the first framed sample
+       and before the next line start. LANES stays at 32.
+     - Bench run ``test=workload``, ``FIGURE uplink_samples_per_kcycle``.
+   * - R4
+     - The four partitions share one netlist with no position input. A mask
+       entry for element 5 of partition 2 would also mask element 5 of the
+       other three, and the mask change may not touch the top.
+     - high
+     - A forward packet names a partition, and the top drives the type 3
+       entry only on that partition's bus, which has its own
+       ``prm_valid``.
+     - Unit test of the top with recording partitions (only partition 2's
+       bus carries the entry). Bench run ``test=forward``: the outputs do
+       not change before the mask change.
+   * - R5
+     - The delay-line macros are not reset. A read of a word never written
+       is unknown in four-state simulation and propagates through the
+       accumulators, trees and CIC integrators into every later uplink
+       sample.
+     - medium
+     - Each partition holds its accumulators clear and its sums invalid
+       until 512 samples have been written after reset. Focus-table words
+       must be written before a line start reads them.
+     - Bench run ``test=fill`` in four states: a line start within the first
+       1,024 cycles, no unknown control output or uplink sample after the
+       first valid one.
+   * - R6
+     - The kit's Verilog for ``fakeregfile_64x64`` has one port and no mask,
+       and both kit models OR a write into the old word, so a delay-line bit
+       once set never clears.
+     - medium
+     - Each wrapper has the project's own model with the LEF pins, the write
+       mask and plain overwrite, bound in every simulation.
+     - Unit test of both models (ones, then zeros through the mask, read
+       back). Sign-off's gate-level simulation with these models.
+   * - R7
+     - The top has about 875 flops a chain and the partitions about 1,590,
+       so 20 chains can't be balanced within 5% across levels.
+     - low
+     - Chains are balanced within each level.
+     - The floorplan and scan check of CI reports chain lengths per level.
+
+Not changed after the first review: the partition outline, fixed at RTL freeze
+from the synthesized area, and hold into the macros at FF, which is ordinary
+hold repair.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R8
+     - At LANES = 32 a lane updates its first element in even cycles and its
+       second in odd cycles. A commit on the other phase pairs the first
+       element at sample n with the second at n + 1 for the whole line, a
+       focusing error of one sample in half the elements.
+     - high
+     - The commit waits for the cycle in which ``fe_phase`` is high, at most
+       one cycle, which the 24-cycle budget holds.
+     - Bench run ``test=phase``: lines committed on both phases, checked bit
+       for bit.
+   * - R9
+     - Counted edge by edge, the line-start path takes 25 cycles: the table
+       address register, the macro's own address register and the
+       start-pointer cycle were missing from the budget.
+     - high
+     - The focus macro address is driven from the packet decode, and the last
+       group's second slice arrives in the commit cycle. The count is 23 plus
+       at most one for the phase.
+     - Bench run ``test=linestart`` (``FIGURE line_start_cycles``).
+   * - R10
+     - The tile's IR-drop check sees only the three focus macros and the
+       top's own cells, while the top's grid carries all partition current.
+     - medium
+     - The tile's analysis takes each partition's own power from its sign-off
+       run on the workload, at the partition's supply pins.
+     - The tile's sign-off run (``ir``), after the partition's.
+   * - R11
+     - The decimation phase ran free, so two identical lines that start at
+       different cycles modulo 16 gave samples shifted by up to 7 element
+       samples against their origin.
+     - medium
+     - Each partition's CIC state restarts at the first valid sum of a line,
+       and the first frame leaves a fixed 32 cycles after the commit.
+     - Bench run ``test=phase``: two identical lines at different offsets give
+       identical samples.
+   * - R12
+     - A line start accepted between the end of a burst and its commit loads
+       some elements with the next line's pointers, and the first commit then
+       starts them about eight samples early.
+     - medium
+     - Line-start packets are dropped from cycle 1 to cycle 24 after an
+       accepted one, through the commit.
+     - Bench run ``test=backtoback``: line starts in cycles 17 to 24 dropped,
+       in cycle 25 accepted.
+
+Review of the accumulator change
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R13
+     - A lane shared by two elements must apply a skip's two bits, each with
+       leak, add and saturation, in one cycle: about 30 gate levels against
+       about 25 in a 941 ps stage at SS, and 45 for three bits at LANES = 16.
+     - high
+     - Each element has its own one-step accumulator that applies one bit per
+       cycle after the update. The logic equals the planned lanes, and the
+       update-to-sum latency stays at 7 cycles.
+     - Placed timing of the partition (run records). Bench run
+       ``test=skips``: skips and repeats at the rate limit, checked bit for
+       bit.
