@@ -82,6 +82,8 @@ Elements and subarrays
 ----------------------
 
 Within a partition, element e = 8 row + col, with row and col from 0 to 7.
+Partition p serves the 8 x 8 patch in patch row p / 2 and patch column p mod 2
+of the tile, which matters only to the contents of the focus tables.
 The element belongs to subarray s = 2 (row / 4) + (col / 4), where / is
 integer division. Stream t = 4p + s of the tile is subarray s of partition p.
 
@@ -107,8 +109,9 @@ Let t0 be the first cycle after a reset in which ``rst_n`` is high. Then:
   progress when ``rst_n`` falls is lost.
 * ``fe_phase`` is low in every cycle up to t0 + 1, high in t0 + 2, and toggles
   in every cycle after that.
-* ``ul_data`` carries idle words from the cycle after ``rst_n`` is first
-  sampled low until the first frame of the first line after reset.
+* With r the first cycle in which ``rst_n`` is low, ``ul_data`` carries idle
+  words and ``fe_phase`` is low from cycle r + 1 until the first frame of the
+  first line after reset.
 * Every pending table write, configuration entry and line load is lost.
   The control word returns to its reset value and no line runs until the
   next line start.
@@ -169,7 +172,7 @@ type gives, in consecutive cycles, with the payload in bits 7 to 0.
      - 13
      - Argument bits 1 to 0: partition; bits 3 to 2 ignored. Data: the entry
        address in bits 3 to 0 (bits 7 to 4 ignored), then bytes 0 to 11 of the
-       96-bit entry.
+       96-bit entry, byte i holding bits 8i + 7 to 8i.
    * - 5 to 15
      - unknown
      - none
@@ -183,6 +186,8 @@ following cases are malformed and leave no trace:
   symbols truncates that packet, which is dropped. The new control symbol
   starts a packet of its own.
 * A data symbol that arrives while no packet is open is ignored.
+* A line-start symbol that is dropped by the hold-off (see below) still
+  truncates an open packet, like any control symbol.
 * A packet of an unknown type is ignored, with all its data symbols.
 
 The downlink input delay is 612 ps, so the first register is placed at the
@@ -254,14 +259,14 @@ each subarray.
      - Initial delay in samples, unsigned.
    * - 23:9
      - ``rate``
-     - Delay slope, signed, in units of 2^-16 sample per sample.
+     - Read-pointer slope beyond the nominal, signed, in units of 2^-16
+       sample per sample. A positive rate shortens the delay.
 
 A table write that ends in cycle w (its last data symbol at ``dl_data``) writes
-the word in cycle w + 1, unless a line-start burst reads the table in that
-cycle. It then waits and is written in the first cycle after the burst's last
-read. A line start whose symbol arrives in cycle w + 1 or later reads the new
-word. A second table write cannot end while the first still waits, because a
-table write takes 50 cycles and a burst 16.
+the word in cycle w + 1. A line start whose symbol arrives in cycle w + 1 or
+later reads the new word. A write can never meet a line-start burst: the
+table-write packet occupies the downlink for 50 cycles, longer than a burst
+of 16, and a line-start symbol inside it truncates it.
 
 The focus macros are not reset. A line start that reads a word that was never
 written gives unknown parameters, so every word must be written before a line
@@ -290,13 +295,16 @@ Parameter-bus entries
 ~~~~~~~~~~~~~~~~~~~~~
 
 A configuration packet for register 0 makes a type 2 entry with
-``prm_data[15:0]`` equal to the value and the rest zero, for all four
-partitions. A forward packet makes a type 3 entry on the bus of the partition
+``prm_addr`` = 0 and ``prm_data[15:0]`` equal to the value and the rest zero,
+for all four partitions. ``prm_type``, ``prm_addr`` and ``prm_data`` are
+defined only with ``prm_valid`` high. A forward packet makes a type 3 entry on the bus of the partition
 that it names, with its address and data. Both wait in one pending entry
 buffer. An entry whose packet ends in cycle w reaches the partitions' ports in
 cycle w + 3 if no burst entry occupies the bus then, otherwise in the first
-cycle after the burst. A packet that makes an entry while the buffer still
-holds the previous one is dropped. Entries leave in packet order.
+cycle after the burst. The buffer holds an entry from cycle w + 2 up to
+the cycle before it reaches the ports. A packet that ends in cycle w' while
+the buffer holds an entry in cycle w' + 1 is dropped. Entries leave in packet
+order.
 
 A type 2 entry that reaches a partition's port in cycle t takes effect at the
 first commit C with C >= t + 2. Type 3 entries are reserved and change
@@ -367,7 +375,7 @@ valid exactly when
 
 The first condition is the fill after reset: the delay lines are full once
 sample 511 has been written, and every earlier update leaves the accumulators
-clear. Accumulation starts from zero at the first valid sum, n0. Sums whose
+clear, while the delay engines step as usual. Accumulation starts from zero at the first valid sum, n0. Sums whose
 output cycle falls after a reset are lost.
 
 
@@ -398,7 +406,8 @@ Partition ports
      - 1
      - south
      - The tile's ``fe_phase`` one cycle late, so low up to the partition's
-       t0 + 2 and then toggling in every cycle. Marks write cycles. The
+       t0 + 2 and then toggling in every cycle. In a cycle with ``fe_phase``
+       high the partition writes the ``fe_data`` of the cycle before. The
        partition relies on this pattern.
    * - ``fe_data``
      - in
@@ -517,9 +526,10 @@ line's first valid sum:
   with v[-1] = c1[-1] = 0.
 * Frame m carries c2[m][23:8] of every stream.
 
-At LANES = 32, word 0 of frame m leaves in cycle C + 2 n0 + 16m + 32, and
-the frames of a line follow each other with no gap, which is one sample per
-cycle (1,000 samples per thousand cycles). A frame is sent only when all eight
+Word 0 of frame m leaves in cycle C + 2N (n0 + 8m + 8) + 16, eleven cycles
+after the pair-1 sums of its last sample leave the partitions. At LANES = 32
+that is C + 2 n0 + 16m + 32, and the frames of a line follow each other with
+no gap, which is one sample per cycle (1,000 samples per thousand cycles). A frame is sent only when all eight
 of its sums were valid. The partial window of a stopped line is discarded,
 and the next line starts from zero. ``ul_data`` has an output delay of
 612 ps and comes straight from a register.
@@ -534,9 +544,9 @@ Requests that meet
 
    * - Case
      - Outcome
-   * - Table write ends while a burst reads the table
-     - The write waits for the burst's last read. The burst reads the old
-       word.
+   * - Table write against a line-start burst
+     - Cannot happen. A line-start symbol inside a table-write packet
+       truncates it, and a burst ends long before a later table write does.
    * - Table write ends before a line-start symbol
      - The burst reads the new word.
    * - Line start during a burst or before its commit

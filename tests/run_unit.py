@@ -1,0 +1,283 @@
+import argparse
+import os
+import pathlib
+import re
+import subprocess
+import sys
+import unittest
+
+import numpy as np
+
+ROOT = pathlib.Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT / "model"))
+sys.path.insert(0, str(ROOT / "tests"))
+
+import mbf_model as model
+
+UNIT = ROOT / "tests" / "unit"
+BUILD = ROOT / "build" / "model" / "unit"
+THREADS = os.environ.get("UNIT_THREADS", "4")
+
+
+class Failure(Exception):
+    pass
+
+
+def rtl_files(*folders):
+    files = []
+    for folder in folders:
+        found = sorted((ROOT / "rtl" / folder).glob("*.sv"))
+        if not found:
+            raise Failure(f"no RTL in rtl/{folder}")
+        files += found
+    return files
+
+
+def cell_models():
+    """Simulation model of the clock-gate cell, unless the project has its own."""
+    if any("module ICGx1_ASAP7_75t_R" in f.read_text() for f in (ROOT / "rtl" / "models").glob("*.sv")):
+        return []
+    flow = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+    cells = flow / "platforms" / "asap7" / "verilog" / "stdcell" / "asap7sc7p5t_SEQ_RVT_TT_220101.v"
+    if not cells.exists():
+        raise Failure(f"no simulation model of the clock-gate cell ({cells} is missing)")
+    return [cells]
+
+
+def verilate(name, top, files, parameters=None):
+    folder = BUILD / name
+    command = ["verilator", "--binary", "--timing", "-j", THREADS, "--Mdir", str(folder),
+               "--top-module", top, "-o", "sim", "--timescale", "1ns/1ps", "-Wno-SPECIFYIGN"]
+    for key, value in (parameters or {}).items():
+        command.append(f"-G{key}={value}")
+    command += [str(f) for f in files + cell_models()]
+    result = subprocess.run(command, capture_output=True, text=True)
+    (BUILD / f"{name}.build.log").write_text(result.stdout + result.stderr)
+    if result.returncode:
+        raise Failure(f"build of {name} failed:\n" + "\n".join((result.stdout + result.stderr).splitlines()[-15:]))
+    return folder / "sim"
+
+
+def simulate(name, executable, *arguments):
+    result = subprocess.run([str(executable), *arguments], capture_output=True, text=True)
+    (BUILD / f"{name}.log").write_text(result.stdout + result.stderr)
+    if result.returncode:
+        raise Failure(f"simulation of {name} failed:\n" + "\n".join((result.stdout + result.stderr).splitlines()[-15:]))
+    if not re.search(r"^DONE|^CHECKS", result.stdout, re.M):
+        raise Failure(f"simulation of {name} did not finish")
+    return result.stdout.splitlines()
+
+
+def test_model():
+    suite = unittest.defaultTestLoader.discover(str(ROOT / "tests"), pattern="test_model.py")
+    result = unittest.TextTestRunner(stream=sys.stdout, verbosity=0).run(suite)
+    if not result.wasSuccessful() or result.testsRun == 0:
+        raise Failure("model self-checks failed")
+    print(f"  {result.testsRun} model self-checks passed")
+
+
+# delay engine at both lane counts
+
+def engine_cases(lanes, rng):
+    updates = 2048 * lanes // 32
+    cases = [(256, 4096, updates), (256, -4096, updates)]
+    cases += [(int(rng.integers(0, 512)), int(rng.integers(-16383, 16384)), updates) for _ in range(24)]
+    cases += [(3, 0, 8), (511, 0, 8), (40, 16383, updates), (470, -16383, updates),
+              (32, 9000, 64), (480, -9000, 64), (100, -1, 32), (100, 1, 32)]
+    return cases
+
+
+def test_delay_engine():
+    rng = np.random.default_rng(11)
+    for lanes in (32, 16):
+        executable = verilate(f"delay_engine_{lanes}", "delay_engine_tb",
+                              [UNIT / "delay_engine_tb.sv", *rtl_files("common", "models"),
+                               ROOT / "rtl" / "part" / "mbf_delay_engine.sv"], {"LANES": lanes})
+        cases = engine_cases(lanes, rng)
+        path = BUILD / f"delay_engine_{lanes}.cases"
+        path.write_text("".join(f"{d} {r} {u}\n" for d, r, u in cases))
+        lines = simulate(f"delay_engine_{lanes}", executable, f"+cases={path}")
+        loaded = {}
+        steps = {}
+        delays = {}
+        for line in lines:
+            fields = line.split()
+            if fields and fields[0] == "LOAD":
+                loaded[int(fields[1])] = int(fields[2])
+            elif fields and fields[0] == "STEP":
+                steps[int(fields[1]), int(fields[2])] = int(fields[3])
+            elif fields and fields[0] == "DELAY":
+                delays[int(fields[1]), int(fields[2])] = int(fields[3])
+        compared = 0
+        for number, (start, rate, updates) in enumerate(cases):
+            want_steps, want_delay = model.delay_engine([start], [rate], updates, lanes)
+            if loaded.get(number) != want_delay[0, 0]:
+                raise Failure(f"LANES {lanes} case {number}: initial delay {loaded.get(number)}, "
+                              f"model {want_delay[0, 0]}")
+            for n in range(updates):
+                if steps.get((number, n)) != want_steps[n, 0] or delays.get((number, n + 1)) != want_delay[n + 1, 0]:
+                    raise Failure(f"LANES {lanes} case {number} (delay {start}, rate {rate}) update {n}: "
+                                  f"count {steps.get((number, n))} delay {delays.get((number, n + 1))}, "
+                                  f"model {want_steps[n, 0]} {want_delay[n + 1, 0]}")
+                compared += 1
+        for number in (0, 1):
+            start, rate, updates = cases[number]
+            moved = delays[number, updates] - loaded[number]
+            print(f"  LANES {lanes}: rate {rate} over 2048 samples ({updates} updates) moves the delay "
+                  f"from {loaded[number]} to {delays[number, updates]} ({moved:+d} samples)")
+            if abs(moved) != 128:
+                raise Failure(f"LANES {lanes}: rate {rate} moved the delay {moved} samples, not 128")
+        print(f"  LANES {lanes}: {len(cases)} cases, {compared} updates equal to the model")
+
+
+# macro models
+
+def test_macros():
+    executable = verilate("macros", "macro_tb", [UNIT / "macro_tb.sv", *rtl_files("models")])
+    lines = simulate("macros", executable)
+    summary = [line for line in lines if line.startswith("CHECKS")]
+    if not summary or not summary[0].endswith("ERRORS 0"):
+        raise Failure("macro model checks failed:\n" + "\n".join(lines[-10:]))
+    print(f"  {summary[0].split()[1]} reads checked")
+
+
+# forward entries at the top, with probe partitions
+
+def test_tile_forward():
+    files = [UNIT / "tile_forward_tb.sv", UNIT / "mbf_part_probe.sv", *rtl_files("top", "common", "models")]
+    executable = verilate("tile_forward", "tile_forward_tb", files)
+    lines = simulate("tile_forward", executable)
+    start = next(int(line.split()[1]) for line in lines if line.startswith("T0"))
+    symbols = {}
+    seen = []
+    for line in lines:
+        fields = line.split()
+        if fields[0] == "DL":
+            symbols[int(fields[1]) - start] = int(fields[2], 16)
+        elif fields[0] == "PRM":
+            if fields[3] == "unknown":
+                raise Failure(f"unknown prm_valid: {line}")
+            partition = int(fields[1][-1])
+            seen.append((int(fields[2]) - start, partition, int(fields[3]), int(fields[4]), int(fields[5], 16)))
+    tile = model.TileModel(np.zeros((1, 256), dtype=bool))
+    tile.run(symbols, set(), max(symbols) + 10)
+    expected = []
+    for cycle, partition, kind, address, data in tile.bus_entries:
+        for target in ([partition] if partition is not None else range(4)):
+            expected.append((cycle, target, kind, address, data))
+    if sorted(seen) != sorted(expected):
+        extra = sorted(set(seen) - set(expected))
+        missing = sorted(set(expected) - set(seen))
+        raise Failure(f"parameter buses differ from the model: unexpected {extra}, missing {missing}")
+    forwards = [entry for entry in seen if entry[2] == model.ENTRY_RESERVED]
+    first = forwards[0]
+    print(f"  forward to partition {first[1]}: type 3, address {first[3]}, data {first[4]:024x}, "
+          f"in cycle {first[0]}, on no other bus")
+    print(f"  {len(forwards)} forward and {len(seen) - len(forwards)} control entries equal to the model")
+
+
+# partition alone: sums and latency
+
+def partition_stimulus(rng):
+    cycles = 3400
+    rst_n = [0] * 4 + [1] * (cycles - 4)
+    fe_phase = [int(t >= 5 and t % 2 == 1) for t in range(cycles)]
+    fe_data = [0] * cycles
+    for t in range(4, cycles - 1, 2):
+        vector = int(rng.integers(0, 1 << 32)) << 32 | int(rng.integers(0, 1 << 32))
+        fe_data[t] = vector
+        fe_data[t + 1] = vector
+    entries = {}
+    loads = (150, 1300, 2400)
+    for number, start in enumerate(loads):
+        for group in range(16):
+            data = 0
+            for slot in range(4):
+                if number == 2 and group < 2:
+                    # clamp cases: initial delays outside the limits and fast rates into them
+                    delay, rate = ((3, 0), (511, 0), (40, 16000), (470, -16000))[slot]
+                else:
+                    delay, rate = int(rng.integers(0, 512)), int(rng.integers(-16383, 16384))
+                data |= model.encode_entry(delay, rate) << (24 * slot)
+            entries[start + group] = (1 if group == 15 else 0, group, data)
+    entries[1250] = (2, 0, 0x4C83)
+    entries[1100] = (3, 5, int(rng.integers(0, 1 << 62)))
+    commit_c = loads[2] + 20 + (1 if fe_phase[loads[2] + 20] else 0)
+    entries[loads[2] + 17] = (2, 0, 0x5005)
+    entries[commit_c - 1] = (2, 0, 0x0000)
+    return rst_n, fe_phase, fe_data, entries, loads
+
+
+def test_partition():
+    for lanes in (32, 16):
+        rng = np.random.default_rng(12 + lanes)
+        rst_n, fe_phase, fe_data, entries, loads = partition_stimulus(rng)
+        path = BUILD / f"partition_{lanes}.stimulus"
+        with open(path, "w") as out:
+            for t in range(len(rst_n)):
+                kind, address, data = entries.get(t, (0, 0, 0))
+                out.write(f"{rst_n[t]} {fe_phase[t]} {fe_data[t]:016x} {int(t in entries)} {kind} {address} {data:024x}\n")
+        executable = verilate(f"partition_{lanes}", "partition_tb",
+                              [UNIT / "partition_tb.sv", *rtl_files("part", "common", "models")], {"LANES": lanes})
+        lines = simulate(f"partition_{lanes}", executable, f"+stimulus={path}")
+        unknown = [line for line in lines if line.startswith("UNKNOWN")]
+        if unknown:
+            raise Failure(f"LANES {lanes}: sum_valid unknown in {len(unknown)} cycles, first {unknown[0]}")
+        seen = {}
+        for line in lines:
+            fields = line.split()
+            if fields[0] == "SUM":
+                seen[int(fields[1])] = (int(fields[2]), int(fields[3], 16))
+        partition = model.PartitionModel(lanes)
+        expected = partition.run(rst_n, fe_phase, fe_data, entries)
+        for line in partition.log:
+            print(f"  LANES {lanes}: {line}")
+        for cycle in sorted(set(seen) | set(expected)):
+            if seen.get(cycle) != expected.get(cycle):
+                raise Failure(f"LANES {lanes}: sum port in cycle {cycle} is {seen.get(cycle)}, "
+                              f"model {expected.get(cycle)}")
+        period = model.update_period(lanes)
+        commit, run = next((c, r) for c, r in partition.runs if r.first_update == 0)
+        first_pair = min(c for c in seen if seen[c][0] == 1 and c > commit)
+        latency = first_pair - (commit + period * run.first_update)
+        limit_in_interface = model.SUM_OFFSET[lanes] + 1
+        print(f"  LANES {lanes}: {len(seen)} valid sum pairs equal to the model")
+        print(f"FIGURE element_to_sum_cycles{'' if lanes == 32 else '_lanes16'} {latency}")
+        if latency > 10:
+            raise Failure(f"LANES {lanes}: element to sum takes {latency} cycles, above the limit of 10")
+        if latency != limit_in_interface:
+            raise Failure(f"LANES {lanes}: element to sum takes {latency} cycles, the interface gives "
+                          f"{limit_in_interface}")
+
+
+TESTS = {
+    "model": test_model,
+    "delay_engine": test_delay_engine,
+    "macros": test_macros,
+    "tile_forward": test_tile_forward,
+    "partition": test_partition,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Unit tests of the model and of RTL blocks.")
+    parser.add_argument("--only", nargs="+", choices=TESTS)
+    arguments = parser.parse_args()
+    BUILD.mkdir(parents=True, exist_ok=True)
+    passed = failed = 0
+    for name in arguments.only or TESTS:
+        print(f"{name}:")
+        try:
+            TESTS[name]()
+        except Failure as failure:
+            failed += 1
+            print(f"FAIL {name}: {failure}")
+        else:
+            passed += 1
+            print(f"PASS {name}")
+    print(f"{passed} passed, {failed} failed")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
