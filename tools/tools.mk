@@ -8,7 +8,7 @@ SYNTH_RUN = $(SYNTH) tools/synth.tcl
 SYNTH_REF = $(SYNTH) ref --threads 4
 
 # place and route: OpenROAD's command line and Tcl
-PNR_RUN = $(PNR) -exit
+PNR_RUN = PNR_HOOKS=tools/pnr_hooks.tcl $(PNR) -exit
 
 # equivalence: a job file made from tools/eqcheck.yaml.in
 EQUIV_RUN = $(EQUIV) --config

@@ -1,0 +1,5 @@
+# Simulator command lines of the own checks. The scripts fill in {files}
+# (a file list), {top}, {timescale} and {plusargs}.
+CHECK_NETLIST_SIM = $(SIM) sim --threads 4 -nospecify -f {files} --top {top}
+CHECK_BENCH_SIM = $(SIM) sim --threads 4 --timescale {timescale} -f {files} --top {top} {plusargs}
+CHECK_NETLIST_BENCH_SIM = $(SIM) sim --threads 4 -nospecify --timescale {timescale} -f {files} --top {top} {plusargs}
