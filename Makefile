@@ -13,12 +13,15 @@ MODES := func shift
 export FLOW_HOME ?= /opt/orfs/flow
 
 .PHONY: FORCE all synth-part floorplan-part grid-part gplace-part place-part views-part \
-        synth-tile floorplan-tile grid-tile gplace-tile place-tile \
+        cts-part groute-part route-part final-part \
+        synth-tile floorplan-tile grid-tile gplace-tile place-tile views-tile \
+        cts-tile groute-tile route-tile final-tile handoff flat-timing signoff \
         check-part check-tile equiv-part ci-flow test-check-floorplan clean-flow
 
 all: place-tile
 
-# $(1) design, $(2) build folder, $(3) design description, $(4) files that the level's views add
+# $(1) design, $(2) build folder, $(3) design description, $(4) files that the level's views add,
+# $(5) layouts of its blocks
 define level_rules
 
 $(2)/files.txt: FORCE
@@ -91,6 +94,102 @@ $(2)/reports/summary.txt: $(foreach mode,$(MODES),$(2)/reports/placed.$(mode).me
 	@for mode in $(MODES); do echo "[$$$$mode]"; cat $(2)/reports/placed.$$$$mode.metrics; done > $$@
 	@cat $$@
 
+# clock tree, with timing and hold repaired against the tree
+$(2)/6_cts.stamp: FORCE $(2)/5_repair.odb
+	@$(STAMP) $$@ $(2)/5_repair.odb flow/open.tcl flow/cts.tcl tools/pnr_hooks.tcl flow/settings/common.tcl flow/settings/$(1).tcl \
+	    constraints/$(1).sdc constraints/$(1).func.sdc
+
+$(2)/6_cts.odb: $(2)/6_cts.stamp
+	@echo "clock tree of $(1)"
+	@DESIGN=$(1) DATABASE=$(2)/5_repair.odb OUTPUT=$(2)/6_cts \
+	    $(PNR_RUN) flow/cts.tcl > $(2)/6_cts.log 2>&1 || (tail -20 $(2)/6_cts.log; exit 1)
+
+# global route with repair on its parasitics
+$(2)/7_groute.stamp: FORCE $(2)/6_cts.odb
+	@$(STAMP) $$@ $(2)/6_cts.odb flow/open.tcl flow/global_route.tcl flow/settings/common.tcl flow/settings/$(1).tcl
+
+$(2)/7_groute.odb: $(2)/7_groute.stamp
+	@echo "global route of $(1)"
+	@CLOCK_TREE=built DESIGN=$(1) DATABASE=$(2)/6_cts.odb OUTPUT=$(2)/7_groute \
+	    $(PNR_RUN) flow/global_route.tcl > $(2)/7_groute.log 2>&1 || (tail -20 $(2)/7_groute.log; exit 1)
+
+# detailed route, repair on extracted wires, fill
+$(2)/8_route.stamp: FORCE $(2)/7_groute.odb
+	@$(STAMP) $$@ $(2)/7_groute.odb flow/open.tcl flow/route.tcl tools/pnr_hooks.tcl flow/settings/common.tcl flow/settings/$(1).tcl
+
+$(2)/8_route.odb: $(2)/8_route.stamp
+	@echo "detailed route of $(1)"
+	@CLOCK_TREE=built DESIGN=$(1) DATABASE=$(2)/7_groute.odb OUTPUT=$(2)/8_route \
+	    $(PNR_RUN) flow/route.tcl > $(2)/8_route.log 2>&1 || (tail -20 $(2)/8_route.log; exit 1)
+
+# final database, DEF, netlist and parasitics by corner
+$(2)/final.stamp: FORCE $(2)/8_route.odb
+	@$(STAMP) $$@ $(2)/8_route.odb flow/open.tcl flow/final.tcl flow/settings/common.tcl flow/settings/$(1).tcl
+
+$(2)/final.odb: $(2)/final.stamp
+	@echo "final views of $(1)"
+	@CLOCK_TREE=built DESIGN=$(1) DATABASE=$(2)/8_route.odb OUTPUT=$(2) \
+	    $(PNR_RUN) flow/final.tcl > $(2)/final.log 2>&1 || (tail -20 $(2)/final.log; exit 1)
+
+$(2)/final.def $(2)/final.v $(2)/$(1).SS.spef $(2)/$(1).TT.spef $(2)/$(1).FF.spef: $(2)/final.odb
+
+$(2)/final.gds: $(2)/final.odb flow/gds_merge.py flow/gds_args.tcl $(5)
+	@echo "layout stream of $(1)"
+	@$(PYTHON) flow/gds_merge.py $$$$(tclsh flow/gds_args.tcl $(1)) --def $(2)/final.def --out $$@ \
+	    > $(2)/gds.log 2>&1 || (tail -20 $(2)/gds.log; exit 1)
+
+# routed timing with extracted parasitics, in each mode, and the clock
+$(2)/reports/final.%.metrics: $(2)/final.odb flow/report.tcl constraints/$(1).sdc constraints/$(1).%.sdc
+	@mkdir -p $(2)/reports
+	@CLOCK_TREE=built DESIGN=$(1) DATABASE=$(2)/final.odb MODE=$$* SPEF=$(2)/$(1).@CORNER@.spef \
+	    REPORT=$(2)/reports/final.$$* SDC_OUT=$(2)/$(1).$$*.sdc \
+	    $(PNR_RUN) flow/report.tcl > $(2)/reports/final.$$*.log 2>&1 || (tail -20 $(2)/reports/final.$$*.log; exit 1)
+
+$(2)/$(1).%.sdc: $(2)/reports/final.%.metrics ;
+
+$(2)/reports/clock.rpt: $(2)/final.odb flow/clock_report.tcl
+	@mkdir -p $(2)/reports
+	@CLOCK_TREE=built DESIGN=$(1) DATABASE=$(2)/final.odb SPEF=$(2)/$(1).@CORNER@.spef REPORT=$(2)/reports/clock \
+	    $(PNR_RUN) flow/clock_report.tcl > $(2)/reports/clock.log 2>&1 || (tail -20 $(2)/reports/clock.log; exit 1)
+
+$(2)/reports/routed.png: $(2)/final.odb flow/picture.tcl flow/png_palette.py
+	@mkdir -p $(2)/reports
+	@DESIGN=$(1) DEF=$(2)/final.def IMAGE=$(realpath $(2))/reports/routed.full.png \
+	    $(VIEWER) flow/picture.tcl > $(2)/reports/routed_picture.log 2>&1 || (tail -20 $(2)/reports/routed_picture.log; exit 1)
+	@$(PYTHON) flow/png_palette.py $(2)/reports/routed.full.png $$@
+
+$(2)/reports/final.txt: $(foreach mode,$(MODES),$(2)/reports/final.$(mode).metrics) $(2)/reports/clock.rpt $(2)/reports/routed.png
+	@for mode in $(MODES); do echo "[$$$$mode]"; cat $(2)/reports/final.$$$$mode.metrics; done > $$@
+	@cat $(2)/reports/clock.rpt >> $$@
+	@cat $$@
+
+# abstract and timing views of the routed level, one session a corner
+$(2)/views/$(1)_%.lib: $(2)/final.odb flow/views.tcl constraints/$(1).sdc constraints/$(1).func.sdc
+	@CLOCK_TREE=built DESIGN=$(1) DATABASE=$(2)/final.odb CORNER=$$* SPEF=$(2)/$(1).@CORNER@.spef VIEWS=$(2)/views \
+	    $(PNR_RUN) flow/views.tcl > $(2)/views.$$*.log 2>&1 || (tail -20 $(2)/views.$$*.log; exit 1)
+
+$(2)/views/$(1).lef: $(2)/views/$(1)_SS.lib
+
+# hand-off views
+HANDOFF_$(1) := $(addprefix build/handoff/$(1)/,$(1).gds $(1).lef $(1)_SS.lib $(1)_TT.lib $(1)_FF.lib $(1).v \
+    $(1).SS.spef $(1).TT.spef $(1).FF.spef $(1).func.sdc $(1).shift.sdc)
+
+build/handoff/$(1)/$(1).gds: $(2)/final.gds
+build/handoff/$(1)/$(1).v: $(2)/final.v
+build/handoff/$(1)/$(1).lef: $(2)/views/$(1).lef
+build/handoff/$(1)/$(1)_SS.lib: $(2)/views/$(1)_SS.lib
+build/handoff/$(1)/$(1)_TT.lib: $(2)/views/$(1)_TT.lib
+build/handoff/$(1)/$(1)_FF.lib: $(2)/views/$(1)_FF.lib
+build/handoff/$(1)/$(1).SS.spef: $(2)/$(1).SS.spef
+build/handoff/$(1)/$(1).TT.spef: $(2)/$(1).TT.spef
+build/handoff/$(1)/$(1).FF.spef: $(2)/$(1).FF.spef
+build/handoff/$(1)/$(1).func.sdc: $(2)/$(1).func.sdc
+build/handoff/$(1)/$(1).shift.sdc: $(2)/$(1).shift.sdc
+
+$$(HANDOFF_$(1)):
+	@mkdir -p $$(@D)
+	@cp $$< $$@
+
 # placed-design checks of CI
 $(2)/reports/checks.ok: $(2)/4_place.odb flow/check.tcl tools/pnr_log_check.py
 	@mkdir -p $(2)/reports
@@ -104,17 +203,10 @@ endef
 
 P := $(BUILD)/$(PART)
 T := $(BUILD)/$(TILE)
-PART_VIEWS := $(P)/views/$(PART).lef $(P)/views/$(PART)_SS.lib $(P)/views/$(PART)_FF.lib
+PART_VIEWS := $(P)/views/$(PART).lef $(P)/views/$(PART)_SS.lib $(P)/views/$(PART)_TT.lib $(P)/views/$(PART)_FF.lib
 
-$(eval $(call level_rules,$(PART),$(P),$(PART_JSON),))
-$(eval $(call level_rules,$(TILE),$(T),$(TILE_JSON),$(PART_VIEWS)))
-
-# partition views for the top: an abstract and a timing view per corner
-$(P)/views/$(PART)_%.lib: $(P)/5_repair.odb flow/views.tcl constraints/$(PART).sdc
-	@DESIGN=$(PART) DATABASE=$(P)/5_repair.odb CORNER=$* VIEWS=$(P)/views \
-	    $(PNR_RUN) flow/views.tcl > $(P)/views.$*.log 2>&1 || (tail -20 $(P)/views.$*.log; exit 1)
-
-$(P)/views/$(PART).lef: $(P)/views/$(PART)_SS.lib
+$(eval $(call level_rules,$(PART),$(P),$(PART_JSON),,))
+$(eval $(call level_rules,$(TILE),$(T),$(TILE_JSON),$(PART_VIEWS),$(P)/final.gds))
 
 # level targets
 synth-part: $(P)/1_synth.v
@@ -122,6 +214,10 @@ floorplan-part: $(P)/2_floorplan.odb
 grid-part: $(P)/3_grid.odb
 gplace-part: $(P)/4_place.odb
 place-part: $(P)/reports/summary.txt
+cts-part: $(P)/6_cts.odb
+groute-part: $(P)/7_groute.odb
+route-part: $(P)/8_route.odb
+final-part: $(P)/final.gds $(P)/reports/final.txt
 views-part: $(PART_VIEWS)
 check-part: $(P)/reports/checks.ok
 
@@ -130,7 +226,35 @@ floorplan-tile: $(T)/2_floorplan.odb
 grid-tile: $(T)/3_grid.odb
 gplace-tile: $(T)/4_place.odb
 place-tile: $(T)/reports/summary.txt
+cts-tile: $(T)/6_cts.odb
+groute-tile: $(T)/7_groute.odb
+route-tile: $(T)/8_route.odb
+final-tile: $(T)/final.gds $(T)/reports/final.txt
+views-tile: $(T)/views/$(TILE).lef $(T)/views/$(TILE)_SS.lib $(T)/views/$(TILE)_TT.lib $(T)/views/$(TILE)_FF.lib
 check-tile: $(T)/reports/checks.ok
+
+handoff: $(HANDOFF_$(PART)) $(HANDOFF_$(TILE))
+
+# flat timing of the tile, both levels as netlists with their own
+# parasitics, one session a mode
+$(T)/flat/flat.%.metrics: $(P)/final.odb $(T)/final.odb flow/flat_timing.tcl constraints/$(TILE).sdc constraints/$(TILE).%.sdc
+	@mkdir -p $(T)/flat
+	@echo "flat timing of $(TILE), $*"
+	@MODE=$* PART_DIR=$(P) TILE_DIR=$(T) REPORT=$(T)/flat/flat.$* \
+	    $(PNR_RUN) flow/flat_timing.tcl > $(T)/flat/flat.$*.log 2>&1 || (tail -20 $(T)/flat/flat.$*.log; exit 1)
+
+flat-timing: $(foreach mode,$(MODES),$(T)/flat/flat.$(mode).metrics)
+	@for mode in $(MODES); do echo "[$$mode]"; cat $(T)/flat/flat.$$mode.metrics $(T)/flat/flat.$$mode.boundary.rpt; done
+
+# Sign-off rebuilds both levels from the sources, then judges the partition
+# and the tile one after the other, since each run needs most of the
+# machine's memory.
+SIGNOFF_RUN = signoff run
+signoff:
+	rm -rf $(P) $(T) build/handoff
+	$(MAKE) --no-print-directory final-part final-tile handoff flat-timing
+	$(SIGNOFF_RUN) signoff/$(PART).toml
+	$(SIGNOFF_RUN) signoff/$(TILE).toml
 
 # equivalence of the partition's placed netlist with its RTL, in the real
 # folder, since the checker refuses paths through links

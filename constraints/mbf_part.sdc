@@ -35,14 +35,19 @@ set control [get_ports {rst_n fe_phase prm_*}]
 set scan_inputs [get_ports {scan_en scan_in*}]
 set results [get_ports {sum_*}]
 
+# In the tile the registers that launch into the partition can be clocked
+# up to 25 ps ahead of the partition's own mean arrival, so hold on every
+# data input is checked against a change that much early.
+set early_launch -25
+
 # front-end bits: the 425 ps outside the tile plus at most 60 ps of top wire
 set_input_delay {*}$outside -max [expr {$mode eq "func" ? 485 : $half}] [get_ports fe_data*]
-set_input_delay {*}$outside -min 0 [get_ports fe_data*]
+set_input_delay {*}$outside -min $early_launch [get_ports fe_data*]
 
 # Parameter bus, phase and reset are launched by a top register in the band
 # under the partition. The top keeps 45% of the period for that path.
 set_input_delay {*}$outside -max [expr {$mode eq "func" ? 424 : $half}] $control
-set_input_delay {*}$outside -min 0 $control
+set_input_delay {*}$outside -min $early_launch $control
 
 # Subarray sums are captured by a top register under the partition, again
 # with 45% of the period on the top's side.

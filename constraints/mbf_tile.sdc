@@ -20,7 +20,12 @@ set_case_analysis $scan_enable [get_ports scan_en]
 
 # port environment
 set_load 5 [all_outputs]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+
+# The timing view is written without the driver on the ports, because the
+# view would otherwise count the driver into every arc.
+if {![info exists ideal_drivers] || !$ideal_drivers} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 
 # port budgets
 source /opt/signoff/sdc.tcl

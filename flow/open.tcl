@@ -2,6 +2,7 @@ set design $::env(DESIGN)
 source flow/settings/common.tcl
 source flow/settings/$design.tcl
 set_thread_count $thread_count
+source $::env(PNR_HOOKS)
 
 # technology and cells
 read_lef $tech_lef
@@ -9,25 +10,22 @@ foreach lef [concat $cell_lefs $macro_lefs $block_lefs] {
     read_lef $lef
 }
 
-# Setup is judged with the SS libraries and hold with the FF ones, in one
-# scene, so that every step sees both checks. A timing view is written
-# with one corner alone.
+# Both corners are timed side by side, SS and FF, each for setup and hold,
+# as sign-off does. Mixing the corners in one scene would set an FF launch
+# against an SS capture and inflate hold after the tree. A timing view is
+# written with one corner alone.
 if {[info exists ::env(CORNER)]} {
-    set corner $::env(CORNER)
-    foreach lib [concat $libs($corner) $block_libs($corner)] {
-        read_liberty $lib
-    }
+    set corners [list $::env(CORNER)]
 } else {
-    foreach lib [concat $libs(SS) $block_libs(SS)] {
-        read_liberty -max $lib
-    }
-    foreach lib [concat $libs(FF) $block_libs(FF)] {
-        read_liberty -min $lib
+    set corners {SS FF}
+}
+define_corners {*}$corners
+foreach corner $corners {
+    foreach lib [concat $libs($corner) $block_libs($corner) $macro_libs] {
+        read_liberty -corner $corner $lib
     }
 }
-foreach lib $macro_libs {
-    read_liberty $lib
-}
+set corner [lindex $corners 0]
 
 if {[info exists ::env(DATABASE)]} {
     read_db $::env(DATABASE)
@@ -36,7 +34,13 @@ if {[info exists ::env(DATABASE)]} {
     link_design $design
 }
 
+# Behind the tree the clock is propagated, and the port budgets count
+# from the mean arrival at the registers.
+set ::clock_tree_built [info exists ::env(CLOCK_TREE)]
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 read_sdc constraints/$design.$mode.sdc
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells

@@ -1,6 +1,11 @@
 source flow/open.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Every port that switches gets a buffer of its own at the pin, so the
+# level on the other side sees one driver and one load there.
+buffer_ports -buffer_cell $port_buffer
+detailed_placement
+
 estimate_parasitics -placement
 repair_design -max_utilization $max_utilization
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization

@@ -2,13 +2,26 @@ source flow/open.tcl
 set block [ord::get_db_block]
 set out $::env(REPORT)
 set metrics [open $out.metrics w]
-estimate_parasitics -placement
+if {[info exists ::env(SPEF)]} {
+    foreach corner $corners {
+        read_spef -corner $corner [string map [list @CORNER@ $corner] $::env(SPEF)]
+    }
+} else {
+    estimate_parasitics -placement
+}
 
-# slack: setup at SS, hold at FF
+# slack over both corners, then by corner
 puts $metrics "setup_wns [sta::format_time [sta::worst_slack_cmd max] 1]"
 puts $metrics "setup_tns [sta::format_time [sta::total_negative_slack_cmd max] 1]"
 puts $metrics "hold_wns [sta::format_time [sta::worst_slack_cmd min] 1]"
 puts $metrics "hold_tns [sta::format_time [sta::total_negative_slack_cmd min] 1]"
+foreach corner $corners {
+    foreach {side check} {max setup min hold} {
+        set ends [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 -sort_by_slack]
+        set slack [expr {[llength $ends] ? [sta::format_time [[lindex $ends 0] slack] 1] : "none"}]
+        puts $metrics "${check}_wns_$corner $slack"
+    }
+}
 report_checks -path_delay max -group_path_count 20 -fields {fanout capacitance slew} > $out.setup.rpt
 report_checks -path_delay min -group_path_count 20 -fields {fanout capacitance slew} > $out.hold.rpt
 check_setup -verbose > $out.check_setup.rpt
@@ -40,6 +53,7 @@ set cells 0
 set taps 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
     set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
@@ -65,3 +79,8 @@ foreach vt {R L SL} {
 }
 puts $metrics "slvt_share [format %.4f [expr {double($by_vt(SL)) / max(1, $cells)}]]"
 close $metrics
+
+# constraints as applied to this database
+if {[info exists ::env(SDC_OUT)]} {
+    write_sdc -map_hpins $::env(SDC_OUT)
+}

@@ -4,7 +4,9 @@ set ideal_drivers 1
 source flow/open.tcl
 file mkdir $::env(VIEWS)
 
-estimate_parasitics -placement
+foreach corner $corners {
+    read_spef -corner $corner [string map [list @CORNER@ $corner] $::env(SPEF)]
+}
 write_timing_model -library_name ${design}_$corner $::env(VIEWS)/${design}_$corner.lib
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $::env(VIEWS)/$design.lef

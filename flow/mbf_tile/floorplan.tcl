@@ -149,6 +149,15 @@ set_io_pin_constraint -pin_names $south \
 set_io_pin_constraint -pin_names {fe_phase} -region top:*
 place_pins -hor_layers $side_pin_layer -ver_layers $pin_layer
 
+# A front-end bit runs about 1 um from its pin into the partition below it,
+# over no rows. A repair buffer on it would land in the band, 80 um away,
+# so these nets are left as they are.
+foreach net [$block getNets] {
+    if {[string match fe_data* [$net getName]]} {
+        $net setDoNotTouch 1
+    }
+}
+
 source flow/scan_swap.tcl
 
 write_db $::env(OUTPUT).odb

@@ -26,15 +26,16 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # The kit's design rules want wider via spacing on V6 and V8 than pdngen
-# gives by default.
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+# gives by default (V6 cuts 45 nm apart at least, where pdngen puts them
+# 34 nm apart).
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Partitions take their supply from the M7 straps onto their M6 pins.
 define_pdn_grid -name partitions -voltage_domains Core -macro -cells $partition_master \
     -halo [lrepeat 4 $macro_grid_halo]
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # focus-table macros from the M5 straps
 define_pdn_grid -name focus_tables -voltage_domains Core -macro -cells $focus_master \

@@ -12,8 +12,9 @@ foreach suffix $vt_suffixes {
     lappend cell_lefs $lef_dir/asap7sc7p5t_28_${suffix}_1x_220121a.lef
 }
 
-# Liberty by corner: SS for setup, FF for hold
-foreach corner {SS FF} {
+# Liberty by corner: SS for setup, FF for hold, TT for the views that
+# sign-off reads at the typical corner
+foreach corner {SS TT FF} {
     set libs($corner) {}
     foreach vt $vt_names {
         foreach group {INVBUF SIMPLE AO OA SEQ} {
@@ -48,3 +49,17 @@ set scan_swap {
 
 # run
 set thread_count 4
+
+# extraction and fill
+set rc_rules $platform_dir/rcx_patterns.rules
+set fill_cells {}
+foreach suffix $vt_suffixes {
+    lappend fill_cells FILLER_ASAP7_75t_$suffix FILLERxp5_ASAP7_75t_$suffix
+}
+
+# layout streams
+set layer_tech $platform_dir/KLayout/asap7.lyt
+set cell_gds {}
+foreach suffix $vt_suffixes {
+    lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_${suffix}_220121a.gds
+}

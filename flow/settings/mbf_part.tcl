@@ -7,7 +7,9 @@ set synth_extra_libs {}
 # views of other levels
 set block_lefs {}
 set block_libs(SS) {}
+set block_libs(TT) {}
 set block_libs(FF) {}
+set block_gds {}
 
 # floorplan
 # The first synthesis gave 4,377 um2 of cells, 48 um2 of taps and 1,873 um2
@@ -41,8 +43,22 @@ set scan_chain_count 4
 set scan_first_port 0
 
 # placement repair
+set port_buffer BUFx4f_ASAP7_75t_R
 set setup_margin 0
 set max_utilization 80
+
+# clock tree and its repair
+set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+set clock_leaf_buffer BUFx4f_ASAP7_75t_SL
+set clock_memory_buffer BUFx12f_ASAP7_75t_SL
+set clock_max_slew 45
+set clock_max_skew 25
+set hold_margin 6
+
+# routing
+# Detailed routing starts only when setup at global route is no worse than
+# this, since the router gives back little of a larger miss.
+set route_setup_floor -10
 
 # picture, in um per pixel
 set picture_resolution 0.25

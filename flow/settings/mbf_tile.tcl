@@ -7,7 +7,9 @@ set synth_extra_libs [glob -nocomplain build/flow/mbf_part/views/mbf_part_SS.lib
 # views of the placed partition
 set block_lefs {build/flow/mbf_part/views/mbf_part.lef}
 set block_libs(SS) {build/flow/mbf_part/views/mbf_part_SS.lib}
+set block_libs(TT) {build/flow/mbf_part/views/mbf_part_TT.lib}
 set block_libs(FF) {build/flow/mbf_part/views/mbf_part_FF.lib}
+set block_gds {build/flow/mbf_part/final.gds}
 
 # floorplan
 set die_width 660.0
@@ -53,8 +55,22 @@ set scan_chain_count 4
 set scan_first_port 16
 
 # placement repair
+set port_buffer BUFx4f_ASAP7_75t_R
 set setup_margin 0
 set max_utilization 80
+
+# clock tree and its repair
+set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+set clock_leaf_buffer BUFx4f_ASAP7_75t_SL
+set clock_memory_buffer BUFx12f_ASAP7_75t_SL
+set clock_max_slew 45
+set clock_max_skew 25
+set hold_margin 2
+
+# routing
+# Detailed routing starts only when setup at global route is no worse than
+# this, since the router gives back little of a larger miss.
+set route_setup_floor -10
 
 # picture, in um per pixel
 set picture_resolution 0.25

@@ -1,0 +1,139 @@
+source flow/open.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# Clock wires are estimated on M5, where the tree is routed. The kit's
+# default is a much more resistive layer.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# The SRAM clock pins leave the clock net while the tree is built. On the
+# tree they would get a macro branch of their own, clocked well ahead of
+# the registers, and hold repair would pay for that gap.
+set memory_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $macro_masters} continue
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL"} {
+            $iterm disconnect
+            lappend pins $iterm
+        }
+    }
+    lappend memory_pins $inst $pins
+}
+puts "clock tree: [expr {[llength $memory_pins] / 2}] memories held off the tree"
+
+build_clock_tree $clock_buffers $clock_max_slew $clock_max_skew
+
+# Each memory hangs on the tree beside the leaf buffer nearest to it: its
+# own buffer takes the leaf's input net, so its clock pins see about the
+# same insertion delay as the registers around it. A leaf buffer would be
+# slowed by the memory's clock pin load, which is some 40 times a flop's.
+proc leaf_drivers {clock_net} {
+    set leaves {}
+    set pending [list $clock_net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![string match BUF* [[$inst getMaster] getName]]} continue
+            foreach pin [$inst getITerms] {
+                if {[$pin isOutputSignal]} {
+                    set out $pin
+                }
+            }
+            set next [$out getNet]
+            set branch 0
+            set registers 0
+            foreach load [$next getITerms] {
+                if {![$load isInputSignal]} continue
+                set master [[$load getInst] getMaster]
+                if {[string match BUF* [$master getName]]} {
+                    set branch 1
+                } elseif {![$master isBlock] && ![string match ICG* [$master getName]]} {
+                    incr registers
+                }
+            }
+            if {$branch} {
+                lappend pending $next
+            }
+            # only leaves of registers count, not those of blocks or clock gates
+            if {$registers} {
+                lappend leaves [list $inst $net {*}[lrange [$out getAvgXY] 1 2]]
+            }
+        }
+    }
+    return $leaves
+}
+
+set leaves [leaf_drivers [[$block findBTerm clk] getNet]]
+if {![llength $leaves]} {
+    error "clock tree: no leaf buffer found under clk"
+}
+foreach {inst pins} $memory_pins {
+    lassign [[lindex $pins 0] getAvgXY] found x y
+    set best ""
+    foreach leaf $leaves {
+        lassign $leaf leaf_inst parent leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $parent
+            set best_distance $distance
+        }
+    }
+    set names {}
+    foreach iterm $pins {
+        $iterm connect $best
+        lappend names "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+    insert_buffer -buffer_cell $clock_memory_buffer -load_pins $names -buffer_name clkmem_buf \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    puts "clock tree: [$inst getName] under [$best getName], [format %.1f [ord::dbu_to_microns $best_distance]] um from its leaf"
+}
+
+# A gated clock of ten registers or fewer can be left without a buffer of
+# its own, which leaves its pins on the long net of the gate.
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    set buffered 0
+    foreach iterm [$gated getITerms] {
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set buffered 1
+        }
+    }
+    if {!$buffered} {
+        insert_buffer -buffer_cell $clock_leaf_buffer -net [$gated getName] -buffer_name clkgate_buf
+    }
+}
+detailed_placement
+
+# Port budgets follow the tree from here on: the SDC is read again with the
+# tree built, so that each port delay counts from the mean arrival.
+set ::clock_tree_built 1
+read_sdc constraints/$design.$mode.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_latency
+report_clock_skew
+
+# timing and hold with the tree
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_clock_skew
+
+write_db $::env(OUTPUT).odb
+write_def $::env(OUTPUT).def
+write_verilog $::env(OUTPUT).v
