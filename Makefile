@@ -1,4 +1,5 @@
 include tools/tools.mk
+include tests/tests.mk
 
 BUILD := build/flow
 PART := mbf_part
@@ -16,7 +17,7 @@ export FLOW_HOME ?= /opt/orfs/flow
         cts-part groute-part route-part final-part \
         synth-tile floorplan-tile grid-tile gplace-tile place-tile views-tile \
         cts-tile groute-tile route-tile final-tile handoff flat-timing signoff \
-        check-part check-tile equiv-part ci-flow test-check-floorplan clean-flow
+        check-part check-tile equiv-part ci ci-function ci-flow ci-early test-check-floorplan clean-flow
 
 all: place-tile
 
@@ -248,13 +249,27 @@ flat-timing: $(foreach mode,$(MODES),$(T)/flat/flat.$(mode).metrics)
 
 # Sign-off rebuilds both levels from the sources, then judges the partition
 # and the tile one after the other, since each run needs most of the
-# machine's memory.
+# machine's memory, and ends with the project's own checks.
 SIGNOFF_RUN = signoff run
 signoff:
 	rm -rf $(P) $(T) build/handoff
 	$(MAKE) --no-print-directory final-part final-tile handoff flat-timing
 	$(SIGNOFF_RUN) signoff/$(PART).toml
 	$(SIGNOFF_RUN) signoff/$(TILE).toml
+	$(MAKE) --no-print-directory own-checks
+
+# CI on every landing: the function checks of both levels, the partition
+# through global placement with its checks and equivalence, the early
+# constraint checks of both levels, and the project's own tests
+ci: ci-function ci-flow ci-early test-check-floorplan unit test-own-checks
+
+ci-function:
+	$(SIGNOFF_RUN) signoff/$(PART).toml --only lock,design,bench,mutants --out build/signoff/ci_$(PART)
+	$(SIGNOFF_RUN) signoff/$(TILE).toml --only lock,design,bench,mutants --out build/signoff/ci_$(TILE)
+
+ci-early: $(P)/4_place.def $(T)/1_synth.v
+	$(SIGNOFF_RUN) signoff/$(PART).toml --early $(P)/4_place.def --out build/signoff/early_$(PART)
+	$(SIGNOFF_RUN) signoff/$(TILE).toml --early $(T)/1_synth.v --out build/signoff/early_$(TILE)
 
 # equivalence of the partition's placed netlist with its RTL, in the real
 # folder, since the checker refuses paths through links
@@ -287,3 +302,5 @@ test-check-floorplan:
 
 clean-flow:
 	rm -rf $(BUILD)
+
+include checks/checks.mk

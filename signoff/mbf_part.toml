@@ -19,6 +19,11 @@ sdc = ["constraints/mbf_part.shift.sdc"]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
 
+# the top's focus tables, which the partition's bench runs around it
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
 # port budgets of the partition, the same in all four placements
 [[timing.port]]
 name = ["fe_data*"]

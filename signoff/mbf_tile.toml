@@ -27,7 +27,7 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 name = "mbf_part"
 lef = "build/flow/mbf_part/views/mbf_part.lef"
 gds = "build/flow/mbf_part/final.gds"
-lib = { slow = "build/flow/mbf_part/views/mbf_part_SS.lib", fast = "build/flow/mbf_part/views/mbf_part_FF.lib" }
+lib = { slow = "build/flow/mbf_part/views/mbf_part_SS.lib", typical = "build/flow/mbf_part/views/mbf_part_TT.lib", fast = "build/flow/mbf_part/views/mbf_part_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

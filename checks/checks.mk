@@ -1,0 +1,101 @@
+CHECKS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
+
+include tools/checks.mk
+
+CHECKS := build/checks
+CHECK_PART ?= build/flow/mbf_part
+CHECK_TILE ?= build/flow/mbf_tile
+CHECK_FLAT ?= $(CHECK_TILE)/flat
+CHECK_CASES := tests/cases/checks
+CHECK_PYTHON := python3
+
+.PHONY: own-checks scan-shift scan-shift-part scan-shift-tile xprop xprop-netlist targets flat-check \
+        test-own-checks test-scan-shift test-xprop test-targets test-flat-check
+
+# Every check runs even when an earlier one fails.
+own-checks:
+	@status=0; \
+	for check in scan-shift xprop targets flat-check; do \
+	    $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$check || status=1; \
+	done; \
+	exit $$status
+
+# scan shift through every chain of both levels
+scan-shift: scan-shift-part scan-shift-tile
+
+scan-shift-part:
+	@$(CHECK_PYTHON) checks/scan_shift.py --level part --part-dir $(CHECK_PART) --tile-dir $(CHECK_TILE) \
+	    --out $(CHECKS)/scan_shift/part --simulator '$(CHECK_NETLIST_SIM)'
+
+scan-shift-tile:
+	@$(CHECK_PYTHON) checks/scan_shift.py --level tile --part-dir $(CHECK_PART) --tile-dir $(CHECK_TILE) \
+	    --out $(CHECKS)/scan_shift/tile --simulator '$(CHECK_NETLIST_SIM)'
+
+# four-state reset simulation of the fill run
+xprop:
+	@$(CHECK_PYTHON) checks/xprop.py --plusargs +test=fill --out $(CHECKS)/xprop --simulator '$(CHECK_BENCH_SIM)'
+
+# The same run on the routed netlists. Not part of own-checks, because the
+# chain ends on scan_out are functional flops without reset.
+xprop-netlist:
+	@$(CHECK_PYTHON) checks/xprop.py --plusargs +test=fill --out $(CHECKS)/xprop_netlist \
+	    --netlist $(CHECK_PART)/final.v --netlist $(CHECK_TILE)/final.v --simulator '$(CHECK_NETLIST_BENCH_SIM)'
+
+# targets that sign-off does not measure
+targets:
+	@$(CHECK_PYTHON) checks/bench_run.py --plusargs +test=workload --log $(CHECKS)/bench/workload.log \
+	    --simulator '$(CHECK_BENCH_SIM)'
+	@$(CHECK_PYTHON) checks/bench_run.py --plusargs +test=latency --log $(CHECKS)/bench/latency.log \
+	    --simulator '$(CHECK_BENCH_SIM)'
+	@mkdir -p $(CHECKS)
+	@$(CHECK_PYTHON) tests/run_unit.py --only partition > $(CHECKS)/unit.log 2>&1 \
+	    || (tail -5 $(CHECKS)/unit.log; echo "unit test of the partition failed"; exit 1)
+	@$(CHECK_PYTHON) checks/targets.py --part-dir $(CHECK_PART) --tile-dir $(CHECK_TILE) \
+	    --workload-log $(CHECKS)/bench/workload.log --latency-log $(CHECKS)/bench/latency.log \
+	    --unit-log $(CHECKS)/unit.log > $(CHECKS)/targets.txt; status=$$?; cat $(CHECKS)/targets.txt; exit $$status
+
+# flat timing of the tile, as left by make flat-timing
+flat-check:
+	@$(CHECK_PYTHON) checks/flat_check.py --part-dir $(CHECK_PART) --tile-dir $(CHECK_TILE) --flat-dir $(CHECK_FLAT)
+
+# Each check must fail on its bad case. The cases are copied so that every
+# netlist is newer than its stitch record and every timing report newer
+# than the netlists, whatever times the checkout gave them.
+test-own-checks: test-scan-shift test-xprop test-targets test-flat-check
+
+test-scan-shift:
+	@rm -rf $(CHECKS)/cases/scan_shift && mkdir -p $(CHECKS)/cases/scan_shift/mbf_part
+	@cp $(CHECK_CASES)/scan_shift/4_place.log $(CHECKS)/cases/scan_shift/mbf_part/
+	@touch -d '-1 minute' $(CHECKS)/cases/scan_shift/mbf_part/4_place.log
+	@cp $(CHECK_CASES)/scan_shift/final.v $(CHECKS)/cases/scan_shift/mbf_part/
+	@if $(CHECK_PYTHON) checks/scan_shift.py --level part --part-dir $(CHECKS)/cases/scan_shift/mbf_part \
+	    --out $(CHECKS)/cases/scan_shift/run --simulator '$(CHECK_NETLIST_SIM)'; \
+	then echo "scan shift check passed a bad netlist"; exit 1; \
+	else echo "scan shift check failed as expected"; fi
+
+test-xprop:
+	@if $(CHECK_PYTHON) checks/xprop.py --plusargs +test=fill --out $(CHECKS)/cases/xprop \
+	    --extra $(CHECK_CASES)/xprop/unknown_output.sv --simulator '$(CHECK_BENCH_SIM)'; \
+	then echo "four-state check passed unknown outputs"; exit 1; \
+	else echo "four-state check failed as expected"; fi
+	@if $(CHECK_PYTHON) checks/xprop.py --plusargs +test=fill --out $(CHECKS)/cases/xprop_timeout \
+	    --timeout 0.1 --simulator '$(CHECK_BENCH_SIM)'; \
+	then echo "four-state check passed a run that timed out"; exit 1; \
+	else echo "four-state check failed as expected"; fi
+
+test-targets:
+	@if $(CHECK_PYTHON) checks/targets.py --part-dir $(CHECK_CASES)/targets/mbf_part \
+	    --tile-dir $(CHECK_CASES)/targets/mbf_tile --workload-log $(CHECK_CASES)/targets/workload.log \
+	    --latency-log $(CHECK_CASES)/targets/latency.log --unit-log $(CHECK_CASES)/targets/unit.log; \
+	then echo "targets check passed missed targets"; exit 1; \
+	else echo "targets check failed as expected"; fi
+
+test-flat-check:
+	@rm -rf $(CHECKS)/cases/flat_timing && mkdir -p $(CHECKS)/cases/flat_timing/mbf_part $(CHECKS)/cases/flat_timing/mbf_tile
+	@touch -d '-1 minute' $(CHECKS)/cases/flat_timing/mbf_part/final.v $(CHECKS)/cases/flat_timing/mbf_tile/final.v
+	@cp -r $(CHECK_CASES)/flat_timing/mbf_tile/flat $(CHECKS)/cases/flat_timing/mbf_tile/
+	@touch $(CHECKS)/cases/flat_timing/mbf_tile/flat/*
+	@if $(CHECK_PYTHON) checks/flat_check.py --part-dir $(CHECKS)/cases/flat_timing/mbf_part \
+	    --tile-dir $(CHECKS)/cases/flat_timing/mbf_tile; \
+	then echo "flat timing check passed negative slack"; exit 1; \
+	else echo "flat timing check failed as expected"; fi
