@@ -52,6 +52,12 @@ proc port_net {block name} {
     return $net
 }
 
+set scan_out_gate [[ord::get_db] findMaster $scan_out_gate_master]
+if {$scan_out_gate eq "NULL"} {
+    error "scan: no master $scan_out_gate_master"
+}
+set scan_enable_net [[$block findBTerm scan_en] getNet]
+
 set lengths {}
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set first [expr {$chain * $total / $scan_chain_count}]
@@ -92,7 +98,17 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
             odb::dbNet_destroy $old_net
         }
     }
-    $out_term connect $previous
+    # scan_out is gated by scan_en, so that it stays low in operation as in
+    # the RTL, and is known from reset on although the last flop is not reset
+    set gate [odb::dbInst_create $block $scan_out_gate "scan_out_gate_$port"]
+    [$gate findITerm $scan_out_gate_data] connect $previous
+    [$gate findITerm $scan_out_gate_enable] connect $scan_enable_net
+    set gated [odb::dbNet_create $block "scan_out_gated_$port"]
+    [$gate findITerm $scan_out_gate_output] connect $gated
+    $out_term connect $gated
+    lassign [[lindex $order end 2] getLocation] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
     lappend lengths [llength $order]
 }
 puts "scan chains: $lengths"

@@ -41,6 +41,10 @@ set tie_high {TIEHIx1_ASAP7_75t_R H}
 set tie_low {TIELOx1_ASAP7_75t_R L}
 
 # scan
+set scan_out_gate_master AND2x2_ASAP7_75t_R
+set scan_out_gate_data A
+set scan_out_gate_enable B
+set scan_out_gate_output Y
 set scan_swap {
     DFFHQNx1 SDFHx1
     DFFHQNx2 SDFHx2
