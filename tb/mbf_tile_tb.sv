@@ -632,7 +632,8 @@ module mbf_tile_tb;
   endtask
 
   // runs name their lines 0, 1, 2 and so on, and each run maps them onto
-  // its own table lines, so that every table address bit is exercised
+  // its own table lines. some runs use lines one address bit apart, so that
+  // a stuck address bit of a single-port macro aliases two written lines.
   function automatic int word_address(int line, int group);
     return 16 * line_map[line] + group;
   endfunction
@@ -933,7 +934,7 @@ module mbf_tile_tb;
     int first;
     int commit;
     int target;
-    choose_lines(7, 8, 13, 3, 4);
+    choose_lines(7, 6, 5, 3, 4);
     filler_mode = 1;
     for (int l = 0; l < 3; l++)
       random_line(l, 32, 480, 9000);
@@ -990,7 +991,7 @@ module mbf_tile_tb;
     int second_frame;
     int compared;
     int delay;
-    choose_lines(14, 1, 11, 3, 4);
+    choose_lines(14, 10, 11, 3, 4);
     filler_mode = 1;
     start_run();
     starts[0] = t0 + 2500;
@@ -1198,7 +1199,7 @@ module mbf_tile_tb;
   task automatic test_reset();
     int start;
     bit [383:0] fresh;
-    choose_lines(10, 5, 6, 15, 4);
+    choose_lines(3, 11, 6, 15, 4);
     filler_mode = 1;
     for (int l = 0; l < 4; l++)
       random_line(l, 32, 480, 8000);
@@ -1263,7 +1264,7 @@ module mbf_tile_tb;
                         'h4001};
     int start;
     int commit;
-    choose_lines(4, 11, 2, 3, 5);
+    choose_lines(4, 12, 2, 3, 5);
     filler_mode = 1;
     fe_ones = 256'hff;
     fe_zeros = 256'hff00 << 64;
