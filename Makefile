@@ -87,7 +87,7 @@ $(2)/reports/placed.%.metrics: $(2)/5_repair.odb flow/report.tcl constraints/$(1
 	    $(PNR_RUN) flow/report.tcl > $(2)/reports/placed.$$*.log 2>&1 || (tail -20 $(2)/reports/placed.$$*.log; exit 1)
 
 $(2)/reports/placed.png: $(2)/5_repair.odb flow/picture.tcl flow/png_palette.py
-	@DESIGN=$(1) DEF=$(2)/5_repair.def IMAGE=$(realpath $(2))/reports/placed.full.png \
+	@DESIGN=$(1) DEF=$(2)/5_repair.def IMAGE=$(abspath $(2))/reports/placed.full.png \
 	    $(VIEWER) flow/picture.tcl > $(2)/reports/picture.log 2>&1 || (tail -20 $(2)/reports/picture.log; exit 1)
 	@$(PYTHON) flow/png_palette.py $(2)/reports/placed.full.png $$@
 
@@ -155,7 +155,7 @@ $(2)/reports/clock.rpt: $(2)/final.odb flow/clock_report.tcl
 
 $(2)/reports/routed.png: $(2)/final.odb flow/picture.tcl flow/png_palette.py
 	@mkdir -p $(2)/reports
-	@DESIGN=$(1) DEF=$(2)/final.def IMAGE=$(realpath $(2))/reports/routed.full.png \
+	@DESIGN=$(1) DEF=$(2)/final.def IMAGE=$(abspath $(2))/reports/routed.full.png \
 	    $(VIEWER) flow/picture.tcl > $(2)/reports/routed_picture.log 2>&1 || (tail -20 $(2)/reports/routed_picture.log; exit 1)
 	@$(PYTHON) flow/png_palette.py $(2)/reports/routed.full.png $$@
 
