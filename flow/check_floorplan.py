@@ -129,7 +129,7 @@ def check_chains(design, settings, check, report):
                 port_nets.setdefault(net, []).append(pin)
             elif pin in {"QN", "Y"}:
                 outputs[inst] = net
-            elif pin == "A" and (re.match(r"(BUF|INV|HB)", master) or inst.startswith("scan_out_gate")):
+            elif pin == "A" and (re.match(r"(BUF|INV|HB)", master) or inst.startswith("scan_out_")):
                 repeaters.setdefault(net, []).append(inst)
 
     def next_flop(net):

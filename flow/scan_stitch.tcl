@@ -57,6 +57,10 @@ if {$scan_out_gate eq "NULL"} {
     error "scan: no master $scan_out_gate_master"
 }
 set scan_enable_net [[$block findBTerm scan_en] getNet]
+set scan_out_buffer [[ord::get_db] findMaster $scan_out_buffer_master]
+if {$scan_out_buffer eq "NULL"} {
+    error "scan: no master $scan_out_buffer_master"
+}
 
 set lengths {}
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
@@ -105,10 +109,21 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     [$gate findITerm $scan_out_gate_enable] connect $scan_enable_net
     set gated [odb::dbNet_create $block "scan_out_gated_$port"]
     [$gate findITerm $scan_out_gate_output] connect $gated
-    $out_term connect $gated
+
+    # The port keeps a buffer of its own. Repair would take it out in front
+    # of the gate, so it is marked untouchable.
+    set buffer [odb::dbInst_create $block $scan_out_buffer "scan_out_buffer_$port"]
+    [$buffer findITerm $scan_out_buffer_input] connect $gated
+    set out_net [odb::dbNet_create $block "scan_out_net_$port"]
+    [$buffer findITerm $scan_out_buffer_output] connect $out_net
+    $out_term connect $out_net
+    $buffer setDoNotTouch 1
+
     lassign [[lindex $order end 2] getLocation] x y
-    $gate setLocation $x $y
-    $gate setPlacementStatus PLACED
+    foreach cell [list $gate $buffer] {
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+    }
     lappend lengths [llength $order]
 }
 puts "scan chains: $lengths"

@@ -45,6 +45,9 @@ set scan_out_gate_master AND2x2_ASAP7_75t_R
 set scan_out_gate_data A
 set scan_out_gate_enable B
 set scan_out_gate_output Y
+set scan_out_buffer_master BUFx4f_ASAP7_75t_R
+set scan_out_buffer_input A
+set scan_out_buffer_output Y
 set scan_swap {
     DFFHQNx1 SDFHx1
     DFFHQNx2 SDFHx2
