@@ -2,6 +2,7 @@ module mbf_cic (
     input  logic        clk,
     input  logic        scan_en,
     input  logic        rst_n_q,
+    input  logic        rst_n,
     input  logic        part_rst_n,
     input  logic [35:0] sum_data,
     input  logic        sum_valid,
@@ -201,7 +202,7 @@ module mbf_cic (
     end
 
     // the rotation needs pair 1 right after pair 0
-    assert property (@(posedge clk) disable iff (rst_n_q !== 1'b1)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_q !== 1'b1)
         sum_valid_q && sum_pair_q |-> $past(sum_valid_q && !sum_pair_q));
 
 endmodule

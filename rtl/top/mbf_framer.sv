@@ -85,7 +85,9 @@ module mbf_framer (
         end
     end
 
-    assert property (@(posedge clk) disable iff (rst_n_q !== 1'b1)
+    // The pin as well as its register, so that the check sleeps until reset
+    // has reached the registers, whatever state the simulation starts in.
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_q !== 1'b1)
         start |-> word_q == 4'd0);
 
 endmodule

@@ -264,6 +264,7 @@ module mbf_tile (
     mbf_cic u_cic0 (
         .clk         (clk),
         .scan_en     (scan_en),
+        .rst_n       (rst_n),
         .rst_n_q     (rst_n_q),
         .part_rst_n  (part_rst_n[0]),
         .sum_data    (sum_data[0]),
@@ -277,6 +278,7 @@ module mbf_tile (
     mbf_cic u_cic1 (
         .clk         (clk),
         .scan_en     (scan_en),
+        .rst_n       (rst_n),
         .rst_n_q     (rst_n_q),
         .part_rst_n  (part_rst_n[1]),
         .sum_data    (sum_data[1]),
@@ -290,6 +292,7 @@ module mbf_tile (
     mbf_cic u_cic2 (
         .clk         (clk),
         .scan_en     (scan_en),
+        .rst_n       (rst_n),
         .rst_n_q     (rst_n_q),
         .part_rst_n  (part_rst_n[2]),
         .sum_data    (sum_data[2]),
@@ -303,6 +306,7 @@ module mbf_tile (
     mbf_cic u_cic3 (
         .clk         (clk),
         .scan_en     (scan_en),
+        .rst_n       (rst_n),
         .rst_n_q     (rst_n_q),
         .part_rst_n  (part_rst_n[3]),
         .sum_data    (sum_data[3]),
@@ -328,7 +332,7 @@ module mbf_tile (
     // the top's own chains are stitched after synthesis
     assign scan_out[19:16] = 4'd0;
 
-    assert property (@(posedge clk) disable iff (rst_n_q !== 1'b1)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_q !== 1'b1)
         !(read_enable && table_done));
 
 endmodule
