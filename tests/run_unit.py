@@ -218,7 +218,8 @@ def test_partition():
                 kind, address, data = entries.get(t, (0, 0, 0))
                 out.write(f"{rst_n[t]} {fe_phase[t]} {fe_data[t]:016x} {int(t in entries)} {kind} {address} {data:024x}\n")
         executable = verilate(f"partition_{lanes}", "partition_tb",
-                              [UNIT / "partition_tb.sv", *rtl_files("part", "common", "models")], {"LANES": lanes})
+                              [UNIT / "partition_tb.sv", *rtl_files("part", "common", "models"), UNIT / "mbf_part_checks.sv"],
+                              {"LANES": lanes})
         lines = simulate(f"partition_{lanes}", executable, f"+stimulus={path}")
         unknown = [line for line in lines if line.startswith("UNKNOWN")]
         if unknown:

@@ -111,8 +111,4 @@ module mbf_delay_line #(
         );
     end
 
-    // the delay limits keep every read off the word being written
-    read_during_write: assert property (@(posedge clk) read_enable && write_enable |-> read_address != write_address)
-        else $error("delay line read and write of word %0d in one cycle", read_address);
-
 endmodule

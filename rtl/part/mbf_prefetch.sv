@@ -95,8 +95,4 @@ module mbf_prefetch #(
     assign step_apply = apply_queue[0];
     assign step_sample = sample_queue[0];
 
-    // an update that ends in or past the next slice needs that slice
-    underrun: assert property (@(posedge clk) update && crossing |-> next_valid)
-        else $error("prefetch underrun: offset %0d count %0d", offset, count);
-
 endmodule
