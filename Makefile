@@ -258,14 +258,14 @@ signoff:
 	$(SIGNOFF_RUN) signoff/$(TILE).toml
 	$(MAKE) --no-print-directory own-checks
 
-# CI on every landing: the function checks of both levels, the partition
+# CI on every landing: the function checks and coverage of both levels, the partition
 # through global placement with its checks and equivalence, the early
 # constraint checks of both levels, and the project's own tests
 ci: ci-function ci-flow ci-early test-check-floorplan unit test-own-checks
 
 ci-function:
-	$(SIGNOFF_RUN) signoff/$(PART).toml --only lock,design,bench,mutants --out build/signoff/ci_$(PART)
-	$(SIGNOFF_RUN) signoff/$(TILE).toml --only lock,design,bench,mutants --out build/signoff/ci_$(TILE)
+	$(SIGNOFF_RUN) signoff/$(PART).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_$(PART)
+	$(SIGNOFF_RUN) signoff/$(TILE).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_$(TILE)
 
 ci-early: $(P)/4_place.def $(T)/1_synth.v
 	$(SIGNOFF_RUN) signoff/$(PART).toml --early $(P)/4_place.def --out build/signoff/early_$(PART)

@@ -30,9 +30,9 @@ First review
        during a load, and the four elements of a group lie in four macros.
        The running line stops when group 0 arrives. The focus macro address
        comes straight from the packet decode.
-     - Bench run ``test=linestart``: new pointers on bit 7 of a word and on
-       the last rotation slot, ``FIGURE line_start_cycles``, asserted at most
-       24.
+     - Bench run ``test=latency``: every new pointer on bit 7 of a word,
+       commits in cycles 23 and 24, ``FIGURE line_start_cycles`` (24),
+       asserted at most 24.
    * - R2
      - At LANES = 16 an update covers two samples, but an engine that adds
        the rate once moves a delay of rate 1/16 by 64 samples over 2,048
@@ -40,7 +40,9 @@ First review
      - high
      - The engine adds 32 / LANES times the rate per update. With the rate
        below 0.25 there is still at most one carry or borrow.
-     - Unit test of the delay engine at LANES = 16 and 32 against the model.
+     - Unit test ``delay_engine`` at LANES = 16 and 32 against the model: a
+       rate of 1/16 over 2,048 samples moves the delay by 128 samples at
+       both.
    * - R3
      - At LANES = 16 the uplink carries exactly 500 samples per thousand
        cycles, the minimum, and a window that includes the fill after reset
@@ -57,9 +59,9 @@ First review
      - A forward packet names a partition, and the top drives the type 3
        entry only on that partition's bus, which has its own
        ``prm_valid``.
-     - Unit test of the top with recording partitions (only partition 2's
-       bus carries the entry). Bench run ``test=forward``: the outputs do
-       not change before the mask change.
+     - Unit test ``tile_forward``: only partition 2's bus carries the entry.
+       Bench run ``test=downlink``: forwards leave the outputs unchanged
+       before the mask change.
    * - R5
      - The delay-line macros are not reset. A read of a word never written
        is unknown in four-state simulation and propagates through the
@@ -69,9 +71,9 @@ First review
      - Each partition holds its accumulators clear and its sums invalid
        until 512 samples have been written after reset. Focus-table words
        must be written before a line start reads them.
-     - Bench run ``test=fill`` in four states: a line start within the first
-       1,024 cycles, no unknown control output or uplink sample after the
-       first valid one.
+     - Bench run ``test=fill`` (line starts at t0 and t0 + 500) and the
+       project's four-state check of that run: no unknown control output,
+       and no unknown uplink sample after the first valid one.
    * - R6
      - The kit's Verilog for ``fakeregfile_64x64`` has one port and no mask,
        and both kit models OR a write into the old word, so a delay-line bit
@@ -79,8 +81,8 @@ First review
      - medium
      - Each wrapper has the project's own model with the LEF pins, the write
        mask and plain overwrite, bound in every simulation.
-     - Unit test of both models (ones, then zeros through the mask, read
-       back). Sign-off's gate-level simulation with these models.
+     - Unit test ``macros`` (ones, then zeros through the mask, read back).
+       Sign-off's gate-level simulation with these models.
    * - R7
      - The top has about 875 flops a chain and the partitions about 1,590,
        so 20 chains can't be balanced within 5% across levels.
@@ -112,8 +114,8 @@ Second review
      - high
      - The commit waits for the cycle in which ``fe_phase`` is high, at most
        one cycle, which the 24-cycle budget holds.
-     - Bench run ``test=phase``: lines committed on both phases, checked bit
-       for bit.
+     - Bench run ``test=latency``: lines committed in cycles 23 and 24,
+       checked bit for bit.
    * - R9
      - Counted edge by edge, the line-start path takes 25 cycles: the table
        address register, the macro's own address register and the
@@ -122,7 +124,7 @@ Second review
      - The focus macro address is driven from the packet decode, and the last
        group's second slice arrives in the commit cycle. The count is 23 plus
        at most one for the phase.
-     - Bench run ``test=linestart`` (``FIGURE line_start_cycles``).
+     - Bench run ``test=latency`` (``FIGURE line_start_cycles``, 24).
    * - R10
      - The tile's IR-drop check sees only the three focus macros and the
        top's own cells, while the top's grid carries all partition current.
@@ -137,8 +139,8 @@ Second review
      - medium
      - Each partition's CIC state restarts at the first valid sum of a line,
        and the first frame leaves a fixed 32 cycles after the commit.
-     - Bench run ``test=phase``: two identical lines at different offsets give
-       identical samples.
+     - Bench run ``test=latency``: two identical lines started 1,301 cycles
+       apart (5 modulo 16) give 160 identical words.
    * - R12
      - A line start accepted between the end of a burst and its commit loads
        some elements with the next line's pointers, and the first commit then
@@ -146,8 +148,8 @@ Second review
      - medium
      - Line-start packets are dropped from cycle 1 to cycle 24 after an
        accepted one, through the commit.
-     - Bench run ``test=backtoback``: line starts in cycles 17 to 24 dropped,
-       in cycle 25 accepted.
+     - Bench run ``test=linestart``: line starts in cycles 1, 10 and 17 to 24
+       dropped, in cycle 25 accepted.
 
 Review of the accumulator change
 --------------------------------
@@ -169,6 +171,6 @@ Review of the accumulator change
      - Each element has its own one-step accumulator that applies one bit per
        cycle after the update. The logic equals the planned lanes, and the
        update-to-sum latency stays at 7 cycles.
-     - Placed timing of the partition (run records). Bench run
-       ``test=skips``: skips and repeats at the rate limit, checked bit for
-       bit.
+     - Routed timing of the partition (run 5). Bench run ``test=rates``:
+       skips and repeats at the rate limit, across slice boundaries, checked
+       bit for bit.
