@@ -3,3 +3,8 @@
 CHECK_NETLIST_SIM = $(SIM) sim --threads 4 -nospecify -f {files} --top {top}
 CHECK_BENCH_SIM = $(SIM) sim --threads 4 --timescale {timescale} -f {files} --top {top} {plusargs}
 CHECK_NETLIST_BENCH_SIM = $(SIM) sim --threads 4 -nospecify --timescale {timescale} -f {files} --top {top} {plusargs}
+
+# Unit tests also fill in {parameters}, with one UNIT_SIM_PARAMETER for
+# each parameter.
+UNIT_SIM = $(SIM) sim --threads 4 --timescale {timescale} -f {files} --top {top} {parameters} {plusargs}
+UNIT_SIM_PARAMETER = -G{name}={value}
