@@ -48,7 +48,7 @@ targets:
 	@$(CHECK_PYTHON) checks/bench_run.py --plusargs +test=latency --log $(CHECKS)/bench/latency.log \
 	    --simulator '$(CHECK_BENCH_SIM)'
 	@mkdir -p $(CHECKS)
-	@$(CHECK_PYTHON) tests/run_unit.py --only partition > $(CHECKS)/unit.log 2>&1 \
+	@$(CHECK_PYTHON) tests/run_unit.py --only partition --simulator='$(UNIT_SIM)' --parameter='$(UNIT_SIM_PARAMETER)' > $(CHECKS)/unit.log 2>&1 \
 	    || (tail -5 $(CHECKS)/unit.log; echo "unit test of the partition failed"; exit 1)
 	@$(CHECK_PYTHON) checks/targets.py --part-dir $(CHECK_PART) --tile-dir $(CHECK_TILE) \
 	    --workload-log $(CHECKS)/bench/workload.log --latency-log $(CHECKS)/bench/latency.log \

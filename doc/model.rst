@@ -248,16 +248,12 @@ Unit tests
 ----------
 
 ``tests/run_unit.py`` runs the model's own checks and the unit tests of RTL
-blocks, each against the model. It builds with Verilator (``--binary
---timing``) into ``build/model/unit``, prints ``PASS`` or ``FAIL`` per test
-and ``N passed, N failed`` at the end, and exits with 1 on any failure::
-
-    python3 tests/run_unit.py
-    python3 tests/run_unit.py --only delay_engine partition
-
-``UNIT_THREADS`` sets the build threads (4 by default). The clock-gate cell
-is simulated with the PDK's cell model from the flow installation
-(``$FLOW_HOME``), unless ``rtl/models`` holds a model of it.
+blocks, each against the model. It runs each bench in the simulator, with
+its products in ``build/unit_sim``, prints ``PASS`` or ``FAIL`` per test and
+``N passed, N failed`` at the end, and exits with 1 on any failure. ``make
+unit`` passes it the simulator's command line (see ``tools/``); the script
+stops without it. The clock-gate cell is simulated with the project's model
+in ``tb/``.
 
 .. list-table::
    :header-rows: 1

@@ -1,8 +1,6 @@
 import argparse
-import os
 import pathlib
 import re
-import subprocess
 import sys
 import unittest
 
@@ -11,12 +9,14 @@ import numpy as np
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "model"))
 sys.path.insert(0, str(ROOT / "tests"))
+sys.path.insert(0, str(ROOT / "checks"))
 
 import mbf_model as model
+from simulation import CheckError, run
 
 UNIT = ROOT / "tests" / "unit"
-BUILD = ROOT / "build" / "model" / "unit"
-THREADS = os.environ.get("UNIT_THREADS", "4")
+BUILD = ROOT / "build" / "unit_sim"
+SIMULATOR = {}
 
 
 class Failure(Exception):
@@ -34,38 +34,32 @@ def rtl_files(*folders):
 
 
 def cell_models():
-    """Simulation model of the clock-gate cell, unless the project has its own."""
+    """Model of the clock-gate cell, unless rtl/models holds one."""
     if any("module ICGx1_ASAP7_75t_R" in f.read_text() for f in (ROOT / "rtl" / "models").glob("*.sv")):
         return []
-    flow = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
-    cells = flow / "platforms" / "asap7" / "verilog" / "stdcell" / "asap7sc7p5t_SEQ_RVT_TT_220101.v"
-    if not cells.exists():
-        raise Failure(f"no simulation model of the clock-gate cell ({cells} is missing)")
-    return [cells]
+    return [ROOT / "tb" / "ICGx1_ASAP7_75t_R.sv"]
 
 
-def verilate(name, top, files, parameters=None):
-    folder = BUILD / name
-    command = ["verilator", "--binary", "--timing", "-j", THREADS, "--Mdir", str(folder),
-               "--top-module", top, "-o", "sim", "--timescale", "1ns/1ps", "-Wno-SPECIFYIGN"]
-    for key, value in (parameters or {}).items():
-        command.append(f"-G{key}={value}")
-    command += [str(f) for f in files + cell_models()]
-    result = subprocess.run(command, capture_output=True, text=True)
-    (BUILD / f"{name}.build.log").write_text(result.stdout + result.stderr)
-    if result.returncode:
-        raise Failure(f"build of {name} failed:\n" + "\n".join((result.stdout + result.stderr).splitlines()[-15:]))
-    return folder / "sim"
-
-
-def simulate(name, executable, *arguments):
-    result = subprocess.run([str(executable), *arguments], capture_output=True, text=True)
-    (BUILD / f"{name}.log").write_text(result.stdout + result.stderr)
-    if result.returncode:
-        raise Failure(f"simulation of {name} failed:\n" + "\n".join((result.stdout + result.stderr).splitlines()[-15:]))
-    if not re.search(r"^DONE|^CHECKS", result.stdout, re.M):
-        raise Failure(f"simulation of {name} did not finish")
-    return result.stdout.splitlines()
+def simulate(name, top, files, parameters=None, plusargs=()):
+    listing = BUILD / f"{name}.f"
+    listing.write_text("".join(f"{path}\n" for path in files + cell_models()))
+    try:
+        parameter_text = " ".join(SIMULATOR["parameter"].format(name=key, value=value)
+                                  for key, value in (parameters or {}).items())
+        command = SIMULATOR["command"].format(files=listing, top=top, timescale="1ns/1ps",
+                                              parameters=parameter_text, plusargs=" ".join(plusargs))
+    except (KeyError, IndexError) as error:
+        raise Failure(f"simulator command line has an unknown placeholder {error}")
+    log = BUILD / f"{name}.log"
+    try:
+        returncode, text = run(command, log, SIMULATOR["timeout"])
+    except CheckError as error:
+        raise Failure(f"simulation of {name}: {error}")
+    if returncode:
+        raise Failure(f"simulation of {name} exited with {returncode}:\n" + "\n".join(text.splitlines()[-15:]))
+    if not re.search(r"^DONE|^CHECKS", text, re.M):
+        raise Failure(f"simulation of {name} did not finish, see {log}")
+    return [line for line in text.splitlines() if line.strip()]
 
 
 def test_model():
@@ -90,13 +84,13 @@ def engine_cases(lanes, rng):
 def test_delay_engine():
     rng = np.random.default_rng(11)
     for lanes in (32, 16):
-        executable = verilate(f"delay_engine_{lanes}", "delay_engine_tb",
-                              [UNIT / "delay_engine_tb.sv", *rtl_files("common", "models"),
-                               ROOT / "rtl" / "part" / "mbf_delay_engine.sv"], {"LANES": lanes})
         cases = engine_cases(lanes, rng)
         path = BUILD / f"delay_engine_{lanes}.cases"
         path.write_text("".join(f"{d} {r} {u}\n" for d, r, u in cases))
-        lines = simulate(f"delay_engine_{lanes}", executable, f"+cases={path}")
+        lines = simulate(f"delay_engine_{lanes}", "delay_engine_tb",
+                         [UNIT / "delay_engine_tb.sv", *rtl_files("common", "models"),
+                          ROOT / "rtl" / "part" / "mbf_delay_engine.sv"],
+                         {"LANES": lanes}, [f"+cases={path}"])
         loaded = {}
         steps = {}
         delays = {}
@@ -133,8 +127,7 @@ def test_delay_engine():
 # macro models
 
 def test_macros():
-    executable = verilate("macros", "macro_tb", [UNIT / "macro_tb.sv", *rtl_files("models")])
-    lines = simulate("macros", executable)
+    lines = simulate("macros", "macro_tb", [UNIT / "macro_tb.sv", *rtl_files("models")])
     summary = [line for line in lines if line.startswith("CHECKS")]
     if not summary or not summary[0].endswith("ERRORS 0"):
         raise Failure("macro model checks failed:\n" + "\n".join(lines[-10:]))
@@ -145,8 +138,7 @@ def test_macros():
 
 def test_tile_forward():
     files = [UNIT / "tile_forward_tb.sv", UNIT / "mbf_part_probe.sv", *rtl_files("top", "common", "models")]
-    executable = verilate("tile_forward", "tile_forward_tb", files)
-    lines = simulate("tile_forward", executable)
+    lines = simulate("tile_forward", "tile_forward_tb", files)
     start = next(int(line.split()[1]) for line in lines if line.startswith("T0"))
     symbols = {}
     seen = []
@@ -217,10 +209,9 @@ def test_partition():
             for t in range(len(rst_n)):
                 kind, address, data = entries.get(t, (0, 0, 0))
                 out.write(f"{rst_n[t]} {fe_phase[t]} {fe_data[t]:016x} {int(t in entries)} {kind} {address} {data:024x}\n")
-        executable = verilate(f"partition_{lanes}", "partition_tb",
-                              [UNIT / "partition_tb.sv", *rtl_files("part", "common", "models"), UNIT / "mbf_part_checks.sv"],
-                              {"LANES": lanes})
-        lines = simulate(f"partition_{lanes}", executable, f"+stimulus={path}")
+        lines = simulate(f"partition_{lanes}", "partition_tb",
+                         [UNIT / "partition_tb.sv", *rtl_files("part", "common", "models"), UNIT / "mbf_part_checks.sv"],
+                         {"LANES": lanes}, [f"+stimulus={path}"])
         unknown = [line for line in lines if line.startswith("UNKNOWN")]
         if unknown:
             raise Failure(f"LANES {lanes}: sum_valid unknown in {len(unknown)} cycles, first {unknown[0]}")
@@ -263,7 +254,14 @@ TESTS = {
 def main():
     parser = argparse.ArgumentParser(description="Unit tests of the model and of RTL blocks.")
     parser.add_argument("--only", nargs="+", choices=TESTS)
+    parser.add_argument("--simulator", default="",
+                        help="command line with {files}, {top}, {timescale}, {parameters} and {plusargs}")
+    parser.add_argument("--parameter", default="", help="one parameter's option, with {name} and {value}")
+    parser.add_argument("--timeout", type=float, default=600, help="seconds for each simulation")
     arguments = parser.parse_args()
+    if not arguments.simulator.strip() or not arguments.parameter.strip():
+        parser.error("--simulator and --parameter are needed (make unit gives them from tools/checks.mk)")
+    SIMULATOR.update(command=arguments.simulator, parameter=arguments.parameter, timeout=arguments.timeout)
     BUILD.mkdir(parents=True, exist_ok=True)
     passed = failed = 0
     for name in arguments.only or TESTS:

@@ -1,7 +1,7 @@
 .PHONY: unit crosscheck cases
 
 unit:
-	python3 tests/run_unit.py
+	python3 tests/run_unit.py --simulator='$(UNIT_SIM)' --parameter='$(UNIT_SIM_PARAMETER)'
 
 # TRACE is a tile bench trace printed with +trace on the workload files
 crosscheck:
