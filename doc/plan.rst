@@ -336,8 +336,10 @@ them that hold no cells. The top's band runs along the south edge.
    * - Item
      - Plan
    * - Partition outline
-     - Fixed from the first synthesis at 54% utilization, counting standard
-       cells with taps and the macros over the core area
+     - 160 x 76 um (core 157.84 x 73.82 um), from the first synthesis at 54%
+       utilization, counting standard cells with taps and the macros over the
+       core area: 4,377 um2 of cells, about 48 um2 of taps and 1,873 um2 of
+       macros need 11,660 um2 of core. The width keeps the slices at 40 um.
    * - Partition slices
      - Four of about a quarter of the width, s = 0 to 3 from west to east
    * - Delay-line macros
