@@ -304,3 +304,8 @@ clean-flow:
 	rm -rf $(BUILD)
 
 include checks/checks.mk
+
+# pictures of the routed levels for the documents, drawn by flow/picture.tcl
+doc-images: $(P)/reports/routed.png $(T)/reports/routed.png
+	cp $(P)/reports/routed.png doc/images/mbf_part.png
+	cp $(T)/reports/routed.png doc/images/mbf_tile.png

@@ -357,6 +357,14 @@ them that hold no cells. The top's band runs along the south edge.
      - A CIC group and a fan-out stage under each partition; the downlink
        receiver, framer and link pins at the centre of the south edge
 
+.. image:: images/mbf_part.png
+   :alt: Routed mbf_part
+
+The routed partition (160 x 76 um, fill not drawn): the eight delay-line
+macros along the north edge, two per slice with their pin edges facing the
+slice centre, and each slice's logic below them. Drawn by
+``flow/picture.tcl`` (``make doc-images``).
+
 Macros are never rotated by 90 degrees, because the process fixes the poly
 direction. Every macro pin is on M4 on one vertical edge, and the logic that
 the pins serve is placed on that side, with room for hold buffers. The band's
