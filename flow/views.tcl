@@ -2,6 +2,10 @@
 # otherwise count it into every arc.
 set ideal_drivers 1
 source flow/open.tcl
+
+# scan_en is left free, because a held scan_en removes the clk to scan_out
+# arcs that the tile times in both modes
+unset_case_analysis [get_ports scan_en]
 file mkdir $::env(VIEWS)
 
 foreach corner $corners {
