@@ -35,7 +35,7 @@ set partition_width [ord::dbu_to_microns [[[dict get $partitions 0] getMaster] g
 set partition_height [ord::dbu_to_microns [[[dict get $partitions 0] getMaster] getHeight]]
 set row_width [expr {$partition_count * $partition_width + ($partition_count - 1) * $partition_channel}]
 set first_x [expr {$core_left + ($core_width - $row_width) / 2}]
-set partition_y [expr {$core_top - $partition_height}]
+set partition_y [expr {$core_top - $pin_buffer_strip - $partition_height}]
 dict for {index inst} $partitions {
     set x [expr {$first_x + $index * ($partition_width + $partition_channel)}]
     place_macro -macro_name [$inst getName] -location [list $x $partition_y] -orientation R0
@@ -149,12 +149,30 @@ set_io_pin_constraint -pin_names $south \
 set_io_pin_constraint -pin_names {fe_phase} -region top:*
 place_pins -hor_layers $side_pin_layer -ver_layers $pin_layer
 
-# A front-end bit runs about 1 um from its pin into the partition below it,
-# over no rows. A repair buffer on it would land in the band, 80 um away,
-# so these nets are left as they are.
-foreach net [$block getNets] {
-    if {[string match fe_data* [$net getName]]} {
-        $net setDoNotTouch 1
+# Each front-end pin drives a buffer of its own in the strip between the
+# partition and the north edge, straight above the partition pin. Repair
+# leaves these buffers and their nets alone, since a repair buffer would land
+# in the band, 80 um away.
+set pin_buffer [[ord::get_db] findMaster $port_buffer]
+set buffer_y [expr {$core_top - 2 * [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]}]
+dict for {index inst} $partitions {
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {![regexp {^fe_data\[(\d+)\]$} $pin -> bit]} continue
+        set bit [expr {64 * $index + $bit}]
+        set outer [$iterm getNet]
+        set inner [odb::dbNet_create $block "fe_buffered\[$bit\]"]
+        set buffer [odb::dbInst_create $block $pin_buffer "fe_buffer_$bit"]
+        $iterm disconnect
+        $iterm connect $inner
+        [$buffer findITerm A] connect $outer
+        [$buffer findITerm Y] connect $inner
+        set box [$iterm getBBox]
+        $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [ord::microns_to_dbu $buffer_y]
+        $buffer setPlacementStatus PLACED
+        $buffer setDoNotTouch 1
+        $outer setDoNotTouch 1
+        $inner setDoNotTouch 1
     }
 }
 

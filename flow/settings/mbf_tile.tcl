@@ -19,6 +19,9 @@ set partition_master mbf_part
 set partition_count 4
 set partition_index {u_part(\d+)}
 set partition_channel 4.0
+# rows between the partitions and the north edge for the front-end pin
+# buffers, eight rows once the partitions' keep-out is taken off
+set pin_buffer_strip 3.24
 set focus_master fakeram_256x128
 set focus_index {u_ram(\d+)}
 set focus_orientations {R0 R0 MY}
