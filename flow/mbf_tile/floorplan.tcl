@@ -150,11 +150,26 @@ set_io_pin_constraint -pin_names {fe_phase} -region top:*
 place_pins -hor_layers $side_pin_layer -ver_layers $pin_layer
 
 # Each front-end pin drives a buffer of its own in the strip between the
-# partition and the north edge, straight above the partition pin. Repair
-# leaves these buffers and their nets alone, since a repair buffer would land
-# in the band, 80 um away.
+# partition and the north edge, as near above the partition pin as a free
+# site allows. Repair leaves these buffers and their nets alone, since a
+# repair buffer would land in the band, 80 um away.
 set pin_buffer [[ord::get_db] findMaster $port_buffer]
-set buffer_y [expr {$core_top - 2 * [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]}]
+set buffer_row {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= [$core yMax] && ($buffer_row eq "" || [$box yMin] > [[$buffer_row getBBox] yMin])} {
+        set buffer_row $row
+    }
+}
+set row_box [$buffer_row getBBox]
+set site_width [[$buffer_row getSite] getWidth]
+set occupied {}
+foreach other [$block getInsts] {
+    set box [$other getBBox]
+    if {[$other isPlaced] && [$box yMin] < [$row_box yMax] && [$box yMax] > [$row_box yMin]} {
+        lappend occupied [list [$box xMin] [$box xMax]]
+    }
+}
 dict for {index inst} $partitions {
     foreach iterm [$inst getITerms] {
         set pin [[$iterm getMTerm] getName]
@@ -167,9 +182,25 @@ dict for {index inst} $partitions {
         $iterm connect $inner
         [$buffer findITerm A] connect $outer
         [$buffer findITerm Y] connect $inner
+
+        # first free site from the pin's position eastwards
         set box [$iterm getBBox]
-        $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [ord::microns_to_dbu $buffer_y]
-        $buffer setPlacementStatus PLACED
+        set width [$pin_buffer getWidth]
+        set x [expr {[$row_box xMin] + (([$box xMin] - [$row_box xMin]) / $site_width) * $site_width}]
+        set moved 1
+        while {$moved} {
+            set moved 0
+            foreach span $occupied {
+                if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+                    set x [expr {[$row_box xMin] + (([lindex $span 1] - [$row_box xMin] + $site_width - 1) / $site_width) * $site_width}]
+                    set moved 1
+                }
+            }
+        }
+        lappend occupied [list $x [expr {$x + $width}]]
+        $buffer setOrient [$buffer_row getOrient]
+        $buffer setLocation $x [$row_box yMin]
+        $buffer setPlacementStatus FIRM
         $buffer setDoNotTouch 1
         $outer setDoNotTouch 1
         $inner setDoNotTouch 1

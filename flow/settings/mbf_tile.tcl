@@ -45,7 +45,9 @@ set tap_master TAPCELL_ASAP7_75t_R
 set rail_width 0.018
 set strap_pitch 5.4
 set m5_strap {-width 0.12 -spacing 0.072 -offset 0.3}
-set m6_strap {-width 0.288 -spacing 0.096 -offset 0.513}
+# The M6 offset puts one pair of straps in the pin-buffer strip above the
+# partitions, whose rails have no other way up to the mesh.
+set m6_strap {-width 0.288 -spacing 0.096 -offset 3.843}
 set m7_strap {-width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0}
 set m8_strap {-width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0}
 set m9_strap {-width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0}
