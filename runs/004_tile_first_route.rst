@@ -4,7 +4,7 @@ Run 4: first routing of the tile
 The tile was taken to global route on the routed partition's views. Detailed
 routing was not started, because setup was 25.4 ps short at global route.
 
-.. code-block:: none
+::
 
    -49.6  u_dl_rx.packet_q[1] -> u_focus_table.u_ram2/addr_in[6]
    -41.7  fe_data[198] -> u_part3/fe_data[6]

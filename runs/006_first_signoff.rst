@@ -10,7 +10,7 @@ Configuration
 
 The first partition run (routed database of run 5) could not build its bench:
 
-.. code-block:: none
+::
 
    ERROR bench        0 of 1 items passed, 193 s
            error run: the bench does not build: %Error-MODMISSING:
@@ -32,7 +32,7 @@ chain has no reset. The chains now end in an AND with ``scan_en``, which keeps
 ``scan_out`` low in operation as the RTL has it. The next partition run then
 failed one electrical item:
 
-.. code-block:: none
+::
 
    FAIL  electrical   12 of 13 items passed, 158 s
            fail port_buffers: 4 ports meet logic with no buffer or pad
@@ -49,7 +49,7 @@ Gate-level simulation starts each netlist from three random states and from
 all ones, with the other level as RTL. Both levels failed it on RTL
 assertions that fired before reset had reached their registers:
 
-.. code-block:: none
+::
 
    fail synth/test=workload: fails from seed2, ones: %Error: mbf_cic.sv:204:
    Assertion failed in mbf_tile_tb.dut.u_cic3

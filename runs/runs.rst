@@ -1,0 +1,152 @@
+Runs
+====
+
+Each row is one run of the flow or of sign-off that decided something. Slack
+is in picoseconds, setup at SS and hold at FF in mode ``func``. Area is the
+standard-cell area without taps and fill. The record of each run is in the
+file of its number.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 14 9 7 9 9 9 12 15
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area um2
+     - Decided
+   * - 1
+     - part, tile
+     - synthesis
+     - met (estimate)
+     - 0
+     -
+     -
+     -
+     - 4,377
+     - LANES = 32
+   * - 2
+     - part
+     - placement
+     - +47.5
+     - 0
+     - -9.4 (ideal clock)
+     -
+     -
+     -
+     - outline 160 x 76 um
+   * - 2
+     - tile
+     - placement
+     - +70.0
+     - 0
+     - -7.5 (ideal clock)
+     -
+     -
+     -
+     - scan pins under each partition
+   * - 3a
+     - part
+     - clock tree
+     - +0.3
+     -
+     - -173.8
+     -
+     -
+     -
+     - two corners in every session
+   * - 3b
+     - part
+     - clock tree
+     - +16.4
+     - 0
+     - +6.4
+     -
+     -
+     -
+     - macro clock buffers
+   * - 3c
+     - part
+     - GDS
+     - +6.8
+     - 0
+     - +8.4
+     - 0
+     - 0
+     -
+     - first routed partition
+   * - 4a
+     - tile
+     - global route
+     - -49.6
+     -
+     -
+     - 0
+     -
+     -
+     - macro clock leaves, fe_data untouched, port buffers
+   * - 4b
+     - tile
+     - clock tree
+     - -22.9
+     -
+     - -9.1
+     -
+     -
+     -
+     - partition inputs padded for hold
+   * - 5
+     - part
+     - GDS
+     - +13.3
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 5,066
+     - both levels routed
+   * - 5
+     - tile
+     - GDS
+     - +3.8
+     - 0
+     - +10.4
+     - 0
+     - 0
+     -
+     - flat timing +3.8 / +9.3
+   * - 6
+     - part
+     - sign-off
+     - +13.8
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 4,997
+     - scan-out gate, assertions at a random start
+   * - 7
+     - part
+     - sign-off
+     - +21.9
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 5,056
+     - see record
+   * - 7
+     - tile
+     - sign-off
+     - +28.6
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 2,700
+     - see record
