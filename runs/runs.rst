@@ -139,7 +139,7 @@ file of its number.
      - 0
      - 0
      - 5,056
-     - see record
+     - partition signed off
    * - 7
      - tile
      - sign-off
@@ -149,4 +149,14 @@ file of its number.
      - 0
      - 0
      - 2,700
-     - see record
+     - scan arcs in the views, front-end pin buffers
+   * - 8
+     - tile
+     - sign-off
+     - +32.8
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 2,771
+     - IR drop left open
