@@ -22,7 +22,7 @@ mesh, because the buffers sat between rows until detailed placement).
      - +21.9 / +9.8 ps
    * - ``fe_data`` path in the top, worst, budget 485 ps
      - 449.2 ps
-     - 482.7 ps
+     - 487.4 ps
    * - Clock at SS: register mean, skew
      - 298.5, 35.1 ps
      - 305.9, 48.4 ps
@@ -54,6 +54,17 @@ which the check charges with the partition's 67.2 mW. Among the top's own
 cells the worst drop rose from 4.4 mV to 11.8 mV on VDD (1.68%) and from
 3.7 mV to 14.4 mV on VSS (2.06%), in the new strip above partition 3. The
 strip's rails reach the mesh through a single M6 pair, which is too little.
-Both items stand in the pending list. The front-end path now has 2.3 ps of
-its budget left, because some pin buffers moved east past taps and earlier
-buffers.
+Both items stand in the pending list. The sign-off run ends:
+
+::
+
+   SIGNOFF FAIL mbf_tile (not signed off): 28 passed; failed: ir; not
+   applicable: frozen, antenna, rebuilt, faults, record
+
+Its setup slack is +35.7 ps at SS and hold +10.3 ps at FF in func. The
+project's own checks then pass scan shift through all 20 chains, the
+four-state fill run and the targets, and fail flat timing on one bit:
+``u_part1/fe_data[27]`` takes 487.4 ps of its 485 ps budget in the top,
+because some pin buffers were pushed east past taps and earlier buffers.
+Flat setup slack stays +21.9 ps, since the partition's input path has room,
+but the budget is the partitions' contract and the item is pending.
