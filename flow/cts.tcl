@@ -118,6 +118,47 @@ set ::clock_tree_built 1
 read_sdc constraints/$design.$mode.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# The tree reaches the partitions' clock pins up to 25 ps apart, and a
+# partition clocked early loses that much of its input budgets. The early
+# pins get clock buffers in front of them, one at a time, while each is
+# more than the tolerance ahead of the latest at the slow corner.
+proc slow_clock_arrival {pin} {
+    with_output_to_variable text {report_arrival -scene SS -digits 3 $pin}
+    if {![regexp {\(clk \^\) r [-\d.]+:([-\d.]+)} $text -> late]} {
+        error "no clock arrival at $pin"
+    }
+    return $late
+}
+set block_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![info exists partition_master] || [[$inst getMaster] getName] ne $partition_master} continue
+    set iterm [$inst findITerm clk]
+    if {$iterm ne "NULL"} {
+        lappend block_clock_pins $inst $iterm
+    }
+}
+if {[llength $block_clock_pins]} {
+    set latest [tcl::mathfunc::max {*}[lmap {inst iterm} $block_clock_pins {
+        slow_clock_arrival [$inst getName]/clk
+    }]]
+    foreach {inst iterm} $block_clock_pins {
+        set pin [$inst getName]/clk
+        lassign [$iterm getAvgXY] found x y
+        set x [ord::dbu_to_microns $x]
+        set y [expr {[ord::dbu_to_microns [[$inst getBBox] yMin]] - 2 * $macro_keepout}]
+        set arrival [slow_clock_arrival $pin]
+        set added 0
+        while {$latest - $arrival > $block_clock_tolerance && $added < 4} {
+            insert_buffer -buffer_cell $clock_leaf_buffer -load_pins [list $pin] -buffer_name clkblock_buf \
+                -location [list $x $y]
+            estimate_parasitics -placement
+            set arrival [slow_clock_arrival $pin]
+            incr added
+        }
+        puts "clock tree: $pin at [format %.1f $arrival] ps of [format %.1f $latest] ps, $added buffers added"
+    }
+}
 report_clock_latency
 report_clock_skew
 

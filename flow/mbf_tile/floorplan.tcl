@@ -150,26 +150,50 @@ set_io_pin_constraint -pin_names {fe_phase} -region top:*
 place_pins -hor_layers $side_pin_layer -ver_layers $pin_layer
 
 # Each front-end pin drives a buffer of its own in the strip between the
-# partition and the north edge, as near above the partition pin as a free
-# site allows. Repair leaves these buffers and their nets alone, since a
-# repair buffer would land in the band, 80 um away.
+# partition and the north edge. The eight pins of a group stand 96 nm
+# apart, so their buffers are stacked in the strip's rows straight above
+# them, and a buffer moves sideways only when every row there is taken.
+# Repair leaves these buffers and their nets alone, since a repair buffer
+# would land in the band, 80 um away.
 set pin_buffer [[ord::get_db] findMaster $port_buffer]
-set buffer_row {}
+set strip_bottom [expr {[[[dict get $partitions 0] getBBox] yMax] + $keepout}]
+set strip_rows {}
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMax] <= [$core yMax] && ($buffer_row eq "" || [$box yMin] > [[$buffer_row getBBox] yMin])} {
-        set buffer_row $row
+    if {[$box yMin] >= $strip_bottom && [$box yMax] <= [$core yMax]} {
+        lappend strip_rows [list [$box yMin] $row]
     }
 }
-set row_box [$buffer_row getBBox]
-set site_width [[$buffer_row getSite] getWidth]
-set occupied {}
-foreach other [$block getInsts] {
-    set box [$other getBBox]
-    if {[$other isPlaced] && [$box yMin] < [$row_box yMax] && [$box yMax] > [$row_box yMin]} {
-        lappend occupied [list [$box xMin] [$box xMax]]
-    }
+set strip_rows [lmap entry [lsort -integer -decreasing -index 0 $strip_rows] { lindex $entry 1 }]
+if {[llength $strip_rows] == 0} {
+    error "no rows in the pin-buffer strip"
 }
+set site_width [[[lindex $strip_rows 0] getSite] getWidth]
+set occupied [dict create]
+foreach row $strip_rows {
+    set row_box [$row getBBox]
+    set spans {}
+    foreach other [$block getInsts] {
+        set box [$other getBBox]
+        if {[$other isPlaced] && [$box yMin] < [$row_box yMax] && [$box yMax] > [$row_box yMin]} {
+            lappend spans [list [$box xMin] [$box xMax]]
+        }
+    }
+    dict set occupied $row $spans
+}
+
+proc row_is_free {spans row_box x width} {
+    if {$x < [$row_box xMin] || $x + $width > [$row_box xMax]} {
+        return 0
+    }
+    foreach span $spans {
+        if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 dict for {index inst} $partitions {
     foreach iterm [$inst getITerms] {
         set pin [[$iterm getMTerm] getName]
@@ -183,23 +207,29 @@ dict for {index inst} $partitions {
         [$buffer findITerm A] connect $outer
         [$buffer findITerm Y] connect $inner
 
-        # first free site from the pin's position eastwards
+        # nearest free site to the pin, top row first, then sideways
         set box [$iterm getBBox]
         set width [$pin_buffer getWidth]
-        set x [expr {[$row_box xMin] + (([$box xMin] - [$row_box xMin]) / $site_width) * $site_width}]
-        set moved 1
-        while {$moved} {
-            set moved 0
-            foreach span $occupied {
-                if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
-                    set x [expr {[$row_box xMin] + (([lindex $span 1] - [$row_box xMin] + $site_width - 1) / $site_width) * $site_width}]
-                    set moved 1
+        set origin [[[lindex $strip_rows 0] getBBox] xMin]
+        set centre [expr {$origin + (([$box xMin] + [$box xMax]) / 2 - $width / 2 - $origin) / $site_width * $site_width}]
+        set placed 0
+        for {set step 0} {$step < 200 && !$placed} {incr step} {
+            foreach x [lsort -unique [list [expr {$centre + $step * $site_width}] [expr {$centre - $step * $site_width}]]] {
+                foreach row $strip_rows {
+                    if {[row_is_free [dict get $occupied $row] [$row getBBox] $x $width]} {
+                        dict lappend occupied $row [list $x [expr {$x + $width}]]
+                        $buffer setOrient [$row getOrient]
+                        $buffer setLocation $x [[$row getBBox] yMin]
+                        set placed 1
+                        break
+                    }
                 }
+                if {$placed} break
             }
         }
-        lappend occupied [list $x [expr {$x + $width}]]
-        $buffer setOrient [$buffer_row getOrient]
-        $buffer setLocation $x [$row_box yMin]
+        if {!$placed} {
+            error "no site in the strip for fe_buffer_$bit"
+        }
         $buffer setPlacementStatus FIRM
         $buffer setDoNotTouch 1
         $outer setDoNotTouch 1

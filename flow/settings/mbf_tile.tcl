@@ -61,7 +61,9 @@ set scan_first_port 16
 
 # placement repair
 set port_buffer BUFx4f_ASAP7_75t_R
-set setup_margin 0
+# Detailed routing took 23 ps from the link-to-focus-table paths in the
+# last run, so each repair aims that far above zero.
+set setup_margin 20
 set max_utilization 80
 
 # clock tree and its repair
@@ -70,6 +72,9 @@ set clock_leaf_buffer BUFx4f_ASAP7_75t_SL
 set clock_memory_buffer BUFx12f_ASAP7_75t_SL
 set clock_max_slew 45
 set clock_max_skew 25
+# A clock buffer adds about 15 ps here, so a partition pin gets one only
+# when it is more than half of that early.
+set block_clock_tolerance 8
 set hold_margin 2
 
 # routing
