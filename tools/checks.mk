@@ -8,3 +8,6 @@ CHECK_NETLIST_BENCH_SIM = $(SIM) sim --threads 4 -nospecify --timescale {timesca
 # each parameter.
 UNIT_SIM = $(SIM) sim --threads 4 --timescale {timescale} -f {files} --top {top} {parameters} {plusargs}
 UNIT_SIM_PARAMETER = -G{name}={value}
+
+# OpenROAD command line of the flat IR-drop check, which fills in the script
+CHECK_PNR = $(PNR) -exit
