@@ -257,6 +257,7 @@ signoff:
 	$(SIGNOFF_RUN) signoff/$(PART).toml
 	$(SIGNOFF_RUN) signoff/$(TILE).toml
 	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory test-flat-ir
 
 # CI on every landing: the function checks and coverage of both levels, the partition
 # through global placement with its checks and equivalence, the early

@@ -9,13 +9,13 @@ CHECK_FLAT ?= $(CHECK_TILE)/flat
 CHECK_CASES := tests/cases/checks
 CHECK_PYTHON := python3
 
-.PHONY: own-checks scan-shift scan-shift-part scan-shift-tile xprop xprop-netlist targets flat-check \
-        test-own-checks test-scan-shift test-xprop test-targets test-flat-check
+.PHONY: own-checks scan-shift scan-shift-part scan-shift-tile xprop xprop-netlist targets flat-check flat-ir \
+        test-own-checks test-scan-shift test-xprop test-targets test-flat-check test-flat-ir
 
 # Every check runs even when an earlier one fails.
 own-checks:
 	@status=0; \
-	for check in scan-shift xprop targets flat-check; do \
+	for check in scan-shift xprop targets flat-check flat-ir; do \
 	    $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$check || status=1; \
 	done; \
 	exit $$status
@@ -58,6 +58,17 @@ targets:
 flat-check:
 	@$(CHECK_PYTHON) checks/flat_check.py --part-dir $(CHECK_PART) --tile-dir $(CHECK_TILE) --flat-dir $(CHECK_FLAT)
 
+# static IR drop of the tile with the partitions flat, from the routed
+# layouts and the power reports of both levels' sign-off runs
+FLAT_IR_FEED ?= straps
+FLAT_IR_MACROS ?= specification
+FLAT_IR_REPORT = $(CHECKS)/flat_ir.$(FLAT_IR_FEED)_$(FLAT_IR_MACROS).txt
+flat-ir:
+	@mkdir -p $(CHECKS)
+	@$(CHECK_PYTHON) checks/flat_ir.py --part-dir $(CHECK_PART) --tile-dir $(CHECK_TILE) --feed $(FLAT_IR_FEED) \
+	    --macro-load $(FLAT_IR_MACROS) --out $(CHECKS)/flat_ir --pnr '$(CHECK_PNR)' > $(FLAT_IR_REPORT); \
+	    status=$$?; cat $(FLAT_IR_REPORT); exit $$status
+
 # Each check must fail on its bad case. The cases are copied so that every
 # netlist is newer than its stitch record and every timing report newer
 # than the netlists, whatever times the checkout gave them.
@@ -99,3 +110,11 @@ test-flat-check:
 	    --tile-dir $(CHECKS)/cases/flat_timing/mbf_tile; \
 	then echo "flat timing check passed negative slack"; exit 1; \
 	else echo "flat timing check failed as expected"; fi
+
+# A tile fed only at the ends of its M9 straps must fail. This case needs
+# the routed layouts and both sign-off runs, so it runs after make signoff
+# and not in CI.
+test-flat-ir:
+	@if $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) flat-ir FLAT_IR_FEED=ends; \
+	then echo "flat IR check passed a tile fed at its edges alone"; exit 1; \
+	else echo "flat IR check failed as expected"; fi
