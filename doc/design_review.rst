@@ -174,3 +174,30 @@ Review of the accumulator change
      - Routed timing of the partition (run 5). Bench run ``test=rates``:
        skips and repeats at the rate limit, across slice boundaries, checked
        bit for bit.
+
+Review of the power feed
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R14
+     - The plan fed the top's grid only at both ends of every M9 strap. The
+       partitions draw about 4 mA for each 21.6 um column of the grid in the
+       upper 80 um of the tile, up to 165 um from the south edge, through
+       about 0.13 ohm/um a column and net: some 14 mV (2.0%) against the
+       top's share of 1%.
+     - high
+     - The chip feeds every M9 strap along its length from its bump layer,
+       which the integration notes require. The tile's drop is analysed flat,
+       with each partition's cells in place, because the sign-off check
+       charges a partition's whole current at one point of each pin strap.
+     - The flat IR-drop check (``make flat-ir``), fed along the straps (the
+       top's share 0.75% on VDD and 0.72% on VSS, run 9), and its failing
+       case fed at the strap ends (2.03% and 2.09%, run 9).

@@ -59,8 +59,10 @@ chains 16 to 19 through the top. The chains are balanced within each level
 Power
 -----
 
-The tile's supply pins are its M9 straps (VDD and VSS), to be fed at both
-ends of every strap, where the chip's grid continues. The static IR-drop
+The tile's supply pins are its M9 straps (VDD and VSS), which the chip must
+feed along their length from its bump layer. Fed at the two ends of each
+strap alone, the top's drop exceeds its share (see the plan's power section).
+The static IR-drop
 limit of 3% per rail is shared as 1% in the tile's top level and 2% inside
 each partition. Each ``fakeregfile_64x64`` is taken at 1.2 mW and each
 ``fakeram_256x128`` at 3.0 mW. These macros have a typical timing view only,

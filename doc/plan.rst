@@ -419,9 +419,23 @@ Power
 -----
 
 The static IR-drop limit of 3% per rail is shared as 2% inside the partition
-and 1% in the top, since the drops of the two levels add. The top's grid is
-fed at both ends of every M9 strap, where the chip grid continues. The tile's
-analysis takes each partition's own power, from the partition's sign-off run
-on the workload, at its supply pins. Each ``fakeregfile_64x64`` is taken at
-1.2 mW and each ``fakeram_256x128`` at 3.0 mW. Only typical Liberty exists for
-the macros, so every figure that rests on them is an estimate.
+and 1% in the top, since the drops of the two levels add. Each
+``fakeregfile_64x64`` is taken at 1.2 mW and each ``fakeram_256x128`` at
+3.0 mW. Only typical Liberty exists for the macros, so every figure that rests
+on them is an estimate.
+
+The tile's supply pins are its M9 straps, and the chip feeds each of them
+along its length from the bump layer above. A feed at the two ends of each
+strap alone cannot hold the top's share. The partitions draw their current in
+the upper 80 um of the tile, about 4 mA for each 21.6 um column of the grid
+at the specification's macro power, and that current must travel up to 165 um
+from the south edge. The grid's vertical resistance is about 0.13 ohm/um for
+each column and net (an M9 strap in parallel with two M7 straps and the M5
+straps), which gives some 14 mV (2.0%) in the middle of the tile. Keeping
+that within 1% would need about 0.065 ohm/um, twice the metal on M7 and M9,
+and M7 carries the top's signals.
+
+The partition's pins are its M6 straps, which the top reaches with M7 straps
+10.8 um apart. The tile's drop is analysed flat, with every partition copy's
+cells in place at the power of the partition's own sign-off run, and the top's
+share is the drop beyond that of the partition fed at its pins alone.

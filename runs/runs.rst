@@ -160,3 +160,13 @@ file of its number.
      - 0
      - 2,771
      - IR drop left open
+   * - 9
+     - tile
+     - sign-off
+     - +37.1
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 2,784
+     - partition clocks balanced, flat IR check

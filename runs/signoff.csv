@@ -19,15 +19,15 @@ mbf_tile,bench_cycles,12043
 mbf_tile,bench_element_to_uplink_cycles,32
 mbf_tile,bench_line_start_cycles,24
 mbf_tile,bench_uplink_samples_per_kcycle,1000
-mbf_tile,cell_area_um2,2553.77
+mbf_tile,cell_area_um2,2566.93
 mbf_tile,core_area_um2,110298
 mbf_tile,die_area_um2,112200
 mbf_tile,excepted_endpoints,0
 mbf_tile,exceptions,1
-mbf_tile,hold_slack_ns,0.010288
+mbf_tile,hold_slack_ns,0.010041
 mbf_tile,period_ns,0.941
-mbf_tile,power_mw,292.669
-mbf_tile,setup_slack_ns,0.035656
+mbf_tile,power_mw,292.532
+mbf_tile,setup_slack_ns,0.041477
 mbf_tile,synth_cells,9159
 mbf_tile,timed_endpoints,15632
-mbf_tile,wire_length_um,258366
+mbf_tile,wire_length_um,260543
