@@ -170,3 +170,13 @@ file of its number.
      - 0
      - 2,784
      - partition clocks balanced, flat IR check
+   * - 10
+     - part, tile
+     - sign-off
+     - +37.1
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 2,784
+     - clean rebuild reproduces runs 7 and 9
