@@ -9,6 +9,8 @@ ir_drop_pct = 1.0
 top_layer = "M7"
 top_supply_layer = "M9"
 
+# The focus macro's own Liberty power at the workload stays just under the
+# specification's 3.0 mW, so that figure is added to it.
 [power]
 macro_mw = { fakeram_256x128 = 3.0 }
 
@@ -58,3 +60,11 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_uplink_samples_per_kcycle"
 min = 500
+
+[[goal]]
+figure = "bench_line_start_cycles"
+max = 24
+
+[[goal]]
+figure = "die_area_um2"
+max = 112200
