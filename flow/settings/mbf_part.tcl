@@ -36,6 +36,15 @@ set m5_strap {-width 0.12 -spacing 0.072 -offset 0.3}
 set m6_strap {-width 0.288 -spacing 0.096 -offset 0.513}
 set macro_grid_halo 1.0
 
+# The supply pins are the pieces of the M6 straps on which the top's M7
+# straps land: a VSS strap centred at the offset, VDD one width and one
+# spacing east of it, repeated at the pitch. The top places the partitions
+# at a multiple of this pitch apart.
+set landing_pitch 10.944
+set landing_offset 2.0
+set landing_width 0.544
+set landing_spacing 0.544
+
 # placement
 set place_density 0.62
 set place_seed 1
