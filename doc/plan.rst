@@ -65,7 +65,13 @@ nearest the estimate of 26,000 and also gives twice the throughput. LANES
 moves the size so little because the size lies in per-element state (delay
 engines with their parameters, prefetch slices and accumulators), and because
 each element has its own accumulator step (see below), so no lanes are shared
-at either value. The partition is 12% over the estimate.
+at either value.
+
+The planned size of the partition is therefore the measured one, not the
+estimate of 26,000 cells: 29,228 cells synthesized (run 1) and 32,780 placed
+without taps (run 7), 26% over the estimate. The excess is per-element state,
+which the function needs at any LANES, and the placement adds clock-tree,
+hold and repair buffers to it.
 
 
 Partition
@@ -326,7 +332,7 @@ Floorplan
 ---------
 
 The tile is a rectangle of about 4:1. The four partitions sit in a row along
-the north edge, where the front-end bits enter, with 4 um channels between
+the north edge, where the front-end bits enter, with 4.16 um channels between
 them that hold no cells. The top's band runs along the south edge.
 
 .. list-table::
@@ -379,7 +385,8 @@ unused area holds decoupling cells.
      - Power
    * - ``mbf_part``
      - M1 to M6
-     - M1 rails, M5 and M6 straps, supply pins on M6
+     - M1 rails, M5 and M6 straps, supply pins on M6 under the top's M7
+       straps
    * - ``mbf_tile``
      - M1 to M7
      - M7 straps onto the partition pins, M8 and M9 grid
@@ -393,8 +400,11 @@ registers, the three focus macros and the ``clk`` pin of each partition, where
 the partition's own tree takes over. The top's tree is balanced against the
 insertion delay that the partition's timing view gives, so that registers on
 both sides of a partition port see the same mean arrival. The macros' clock
-pins are taken off the macro tree and placed on the register tree, so that the
-macros are clocked with the registers that drive and capture them.
+pins are taken off the macro tree while it is built, and then hung on the
+register tree. A delay-line macro is clocked with the registers beside it. A
+focus macro needs 50 ps of hold on each of its 414 inputs at every corner, so
+its clock is taken from higher up the tree until it leads the registers beside
+it by 25 ps, which its address inputs' setup slack pays for.
 
 Every clock gate is an ICG cell behind one wrapper, with its test enable on
 ``scan_en``. No register has an asynchronous reset. ``rst_n`` is registered at
@@ -435,7 +445,12 @@ straps), which gives some 14 mV (2.0%) in the middle of the tile. Keeping
 that within 1% would need about 0.065 ohm/um, twice the metal on M7 and M9,
 and M7 carries the top's signals.
 
-The partition's pins are its M6 straps, which the top reaches with M7 straps
-10.8 um apart. The tile's drop is analysed flat, with every partition copy's
+The partition's supply pins are the pieces of its M6 straps on which the
+tile's M7 straps land, 0.544 um wide, 15 on each of the 14 straps of a net
+(210 a net), 10.944 um apart. The partitions stand 164.16 um apart, fifteen
+times that pitch, so that the tile's M7 straps land on the same pieces of all
+four copies, and the tile's grid stage fails if any piece lacks a strap of its
+net. The partition's own analysis is fed at these pieces alone, and the
+tile's spreads each partition's current over all 840 landings. The tile's drop is analysed flat, with every partition copy's
 cells in place at the power of the partition's own sign-off run, and the top's
 share is the drop beyond that of the partition fed at its pins alone.

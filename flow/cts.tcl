@@ -62,7 +62,7 @@ proc leaf_drivers {clock_net} {
             }
             # only leaves of registers count, not those of blocks or clock gates
             if {$registers} {
-                lappend leaves [list $inst $net {*}[lrange [$out getAvgXY] 1 2]]
+                lappend leaves [list $inst $net {*}[lrange [$out getAvgXY] 1 2] $next]
             }
         }
     }
@@ -73,14 +73,16 @@ set leaves [leaf_drivers [[$block findBTerm clk] getNet]]
 if {![llength $leaves]} {
     error "clock tree: no leaf buffer found under clk"
 }
+set memory_leaves {}
 foreach {inst pins} $memory_pins {
     lassign [[lindex $pins 0] getAvgXY] found x y
     set best ""
     foreach leaf $leaves {
-        lassign $leaf leaf_inst parent leaf_x leaf_y
+        lassign $leaf leaf_inst parent leaf_x leaf_y leaf_net
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$best eq "" || $distance < $best_distance} {
             set best $parent
+            set best_leaf $leaf_net
             set best_distance $distance
         }
     }
@@ -92,6 +94,7 @@ foreach {inst pins} $memory_pins {
     insert_buffer -buffer_cell $clock_memory_buffer -load_pins $names -buffer_name clkmem_buf \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     puts "clock tree: [$inst getName] under [$best getName], [format %.1f [ord::dbu_to_microns $best_distance]] um from its leaf"
+    lappend memory_leaves $inst [lindex $pins 0] $best_leaf
 }
 
 # A gated clock of ten registers or fewer can be left without a buffer of
@@ -159,6 +162,60 @@ if {[llength $block_clock_pins]} {
         puts "clock tree: $pin at [format %.1f $arrival] ps of [format %.1f $latest] ps, $added buffers added"
     }
 }
+# The focus-table macros need 50 ps of hold on every input at every
+# corner. Clocked with the registers beside them, their 414 inputs took
+# about five hold buffers each. Their clock is taken from higher up the
+# tree instead, one level at a time, until it leads those registers by the
+# setting, which the setup slack of their address inputs pays for.
+proc driver_input_net {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        if {![string match BUF* [[$driver getMaster] getName]]} {
+            return ""
+        }
+        foreach pin [$driver getITerms] {
+            if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+                return [$pin getNet]
+            }
+        }
+    }
+    return ""
+}
+proc register_arrival {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            return [slow_clock_arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    error "no register clock pin on [$net getName]"
+}
+if {[info exists memory_clock_lead]} {
+    foreach {inst pin leaf_net} $memory_leaves {
+        set memory_pin [$inst getName]/[[$pin getMTerm] getName]
+        set target [expr {[register_arrival $leaf_net] - $memory_clock_lead}]
+        foreach iterm [[$pin getNet] getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            foreach input [[$iterm getInst] getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    set buffer_input $input
+                }
+            }
+        }
+        set levels 0
+        while {[slow_clock_arrival $memory_pin] > $target} {
+            set upper [driver_input_net [$buffer_input getNet]]
+            if {$upper eq ""} break
+            $buffer_input disconnect
+            $buffer_input connect $upper
+            estimate_parasitics -placement
+            incr levels
+        }
+        puts "clock tree: [$inst getName] at [format %.1f [slow_clock_arrival $memory_pin]] ps,\
+            [format %.1f $target] ps aimed at, $levels levels up"
+    }
+}
+
 report_clock_latency
 report_clock_skew
 

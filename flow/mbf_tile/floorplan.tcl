@@ -34,7 +34,7 @@ if {[dict size $partitions] != $partition_count} {
 set partition_width [ord::dbu_to_microns [[[dict get $partitions 0] getMaster] getWidth]]
 set partition_height [ord::dbu_to_microns [[[dict get $partitions 0] getMaster] getHeight]]
 set row_width [expr {$partition_count * $partition_width + ($partition_count - 1) * $partition_channel}]
-set first_x [expr {$core_left + ($core_width - $row_width) / 2}]
+set first_x [expr {round(($core_left + ($core_width - $row_width) / 2) / $partition_grid) * $partition_grid}]
 set partition_y [expr {$core_top - $pin_buffer_strip - $partition_height}]
 dict for {index inst} $partitions {
     set x [expr {$first_x + $index * ($partition_width + $partition_channel)}]

@@ -2,14 +2,18 @@
 set synth_effort medium
 set synth_blackboxes {mbf_part}
 set synth_keep_modules {mbf_cic mbf_prm_fanout mbf_dl_rx mbf_framer mbf_focus_table mbf_line_seq mbf_config mbf_timing_gen}
-set synth_extra_libs [glob -nocomplain build/flow/mbf_part/views/mbf_part_SS.lib]
+# The partition's views come from its own build. BLOCK_DIR names another
+# one, such as the partition after an ECO, for views and streams of the
+# unchanged top.
+set block_dir [expr {[info exists ::env(BLOCK_DIR)] ? $::env(BLOCK_DIR) : "build/flow/mbf_part"}]
+set synth_extra_libs [glob -nocomplain $block_dir/views/mbf_part_SS.lib]
 
 # views of the placed partition
-set block_lefs {build/flow/mbf_part/views/mbf_part.lef}
-set block_libs(SS) {build/flow/mbf_part/views/mbf_part_SS.lib}
-set block_libs(TT) {build/flow/mbf_part/views/mbf_part_TT.lib}
-set block_libs(FF) {build/flow/mbf_part/views/mbf_part_FF.lib}
-set block_gds {build/flow/mbf_part/final.gds}
+set block_lefs [list $block_dir/views/mbf_part.lef]
+foreach corner {SS TT FF} {
+    set block_libs($corner) [list $block_dir/views/mbf_part_$corner.lib]
+}
+set block_gds [list $block_dir/final.gds]
 
 # floorplan
 set die_width 660.0
@@ -18,7 +22,11 @@ set core_margin 1.08
 set partition_master mbf_part
 set partition_count 4
 set partition_index {u_part(\d+)}
-set partition_channel 4.0
+# The partitions stand 164.16 um apart, fifteen times the pitch of their
+# supply landings, so that the M7 straps land alike on all four. The row
+# starts on the 0.192 um grid that the M5 and M6 tracks share.
+set partition_channel 4.16
+set partition_grid 0.192
 # rows between the partitions and the north edge for the front-end pin
 # buffers, eight rows once the partitions' keep-out is taken off
 set pin_buffer_strip 3.24
@@ -48,7 +56,8 @@ set m5_strap {-width 0.12 -spacing 0.072 -offset 0.3}
 # The M6 offset puts one pair of straps in the pin-buffer strip above the
 # partitions, whose rails have no other way up to the mesh.
 set m6_strap {-width 0.288 -spacing 0.096 -offset 3.843}
-set m7_strap {-width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0}
+# The M7 offset follows the partitions' supply landings.
+set m7_strap {-width 0.544 -spacing 0.544 -pitch 10.944}
 set m8_strap {-width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0}
 set m9_strap {-width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0}
 set macro_grid_halo 1.0
@@ -71,7 +80,12 @@ set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 set clock_leaf_buffer BUFx4f_ASAP7_75t_SL
 set clock_memory_buffer BUFx12f_ASAP7_75t_SL
 set clock_max_slew 45
-set clock_max_skew 25
+# The builder keeps back about 43 ps of the skew limit for what legalizing
+# and routing add. Under a limit of 25 ps it had no room left to balance
+# the tree, and hold repair paid for the skew: 51 ps is the limit that its
+# own report names.
+set clock_max_skew 51
+set memory_clock_lead 25
 # A clock buffer adds about 15 ps here, so a partition pin gets one only
 # when it is more than half of that early.
 set block_clock_tolerance 8
