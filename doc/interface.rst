@@ -307,8 +307,77 @@ the buffer holds an entry in cycle w' + 1 is dropped. Entries leave in packet
 order.
 
 A type 2 entry that reaches a partition's port in cycle t takes effect at the
-first commit C with C >= t + 2. Type 3 entries are reserved and change
-nothing in the tile.
+first commit C with C >= t + 2. In the frozen design (the layout before
+the dead-element mask change), type 3 entries are reserved and
+change nothing in the tile. With the dead-element mask change, a type 3 entry
+at address 0 writes the dead-element mask of its partition (see
+`Dead-element mask`_).
+
+
+Dead-element mask
+~~~~~~~~~~~~~~~~~
+
+This section holds for the design with the dead-element mask change. Probe
+manufacturing test marks elements whose transducer or front end is faulty, so
+that they add nothing to the image.
+
+Each partition keeps a pending mask and an active mask of 64 bits, bit e for
+element e of the partition (``fe_data`` bit 64p + e of the tile). A set bit
+masks the element.
+
+* Writing: a forward packet (type 4) to partition p with entry address 0 makes
+  a type 3 entry on partition p's bus with ``prm_addr`` = 0; data bytes 0 to 7
+  of the packet are mask bits 63 to 0, byte i holding bits 8i + 7 to 8i
+  (``prm_data[63:0]``). ``prm_data[95:64]`` is ignored. The entry replaces the
+  whole pending mask. A type 3 entry at any other address is reserved and
+  changes nothing. Only the partition that the packet names changes.
+* Taking effect: a type 3 entry at address 0 that reaches a partition's port in
+  cycle t takes effect at the first commit C with C >= t + 2, the same rule as
+  a type 2 entry: the commit copies the pending mask into the active mask. The
+  running line keeps the mask that it was committed with, so a mask written in
+  mid-line changes nothing until the next line's commit, and a line that is
+  never followed by another keeps its mask.
+* Masked element: for the whole line, the element's accumulator is held at
+  zero, so y[n] = 0 in every update n, and the element adds nothing to its
+  subarray's sums. Its delay engine steps as usual, and its delay line is
+  written as usual, so that clearing its bit at a later commit gives the
+  element's normal output from that line on.
+* A subarray whose 16 elements are all masked gives sums of 0. Validity is
+  unchanged: ``sum_valid`` and the frames follow the same rules as without a
+  mask, so the subarray's stream carries sample words of value 0 (bit 19 set,
+  bits 15 to 0 zero) in every frame of the line.
+* Reset: both masks are cleared (every element live) while the partition is in
+  reset. An entry that reaches the port in a cycle in which the partition is
+  in reset is ignored, as are all entries then.
+* The mask does not change the enable bit of the control word: with
+  ``enable`` clear every element's accumulator is held at zero, masked or not.
+
+Meeting other requests on the same bus:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Case
+     - Outcome
+   * - Mask entry and line-load entries
+     - Never in one cycle: a forward packet's entry waits for the first cycle
+       without a burst entry (`Parameter-bus entries`_). An entry that reaches
+       the port between group 0 and the commit takes effect at that commit if
+       it arrives by cycle C - 2, else at the next one.
+   * - Mask entry in the cycle of a commit, or in the cycle before
+     - The running line keeps its mask. The entry takes effect at the next
+       commit.
+   * - Mask entry and type 2 entry
+     - Never in one cycle (one entry buffer). Each takes effect at the first
+       commit at least two cycles after it reaches the port; the two are
+       independent.
+   * - Two mask entries before one commit
+     - The later one replaces the earlier one; the commit takes the later.
+   * - Mask entry and reset
+     - An entry in a cycle in which the partition is in reset is ignored, and
+       a reset clears a mask already written. An entry that reaches the port
+       in the partition's first cycle out of reset is accepted.
 
 
 Element processing
@@ -470,7 +539,9 @@ Partition ports
    * - 2
      - Control word in ``prm_data[15:0]``.
    * - 3
-     - Reserved, ignored.
+     - Frozen design: reserved, ignored. With the dead-element mask change:
+       the dead-element mask in ``prm_data[63:0]`` at ``prm_addr`` = 0, other
+       addresses reserved and ignored (`Dead-element mask`_).
 
 A load is sixteen entries in consecutive cycles, groups 0 to 15 in order, with
 type 1 for group 15. The top never sends any other sequence, and a partition
