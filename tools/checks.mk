@@ -11,3 +11,10 @@ UNIT_SIM_PARAMETER = -G{name}={value}
 
 # OpenROAD command line of the flat IR-drop check, which fills in the script
 CHECK_PNR = $(PNR) -exit
+
+# Sequential check of the prefetch mutants. The scripts fill in {top},
+# {libraries} (one --lib each), {stages}, {output}, {files} and {job}.
+PREFETCH_REF = $(SYNTH) ref --threads 4 --top {top} {libraries} -o {output} {files}
+PREFETCH_SYNTH = $(SYNTH) --threads 4 --top {top} {libraries} --same-polarity --stages {stages} -o {output} {files}
+PREFETCH_EQUIV = $(EQUIV) --config {job}
+PREFETCH_EQUIV_TEMPLATE = tools/eqcheck_sequential.yaml.in
