@@ -68,8 +68,10 @@ Result
      - 100%, 100%, 100%, 95%
      - 100%, 100%, 100%, 95%
 
-Setup at SS lost 7 ps against run 7 although the netlist is the same: the
-placement and routing differ in detail from the floorplan on.
+The flow's own report gives the same figures as in run 7 (setup +21.9 ps at
+SS, hold +9.8 ps at FF, 5,056 um2 of cells), so the cells and signal wires
+did not move, yet sign-off reads 7 ps less setup slack at SS. The supply
+pins are the only change in the layout. The cause was not traced.
 
 Worst paths
 -----------
