@@ -180,3 +180,23 @@ file of its number.
      - 0
      - 2,784
      - clean rebuild reproduces runs 7 and 9
+   * - 11
+     - part
+     - sign-off
+     - +21.9
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 5,056
+     - supply pins at the M7 landings, renewed limits
+   * - 12
+     - tile
+     - sign-off
+     - +49.3
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 2,598
+     - IR drop closed, focus macros clocked ahead, tile PASS

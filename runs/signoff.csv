@@ -15,19 +15,35 @@ mbf_part,setup_slack_ns,0.019889
 mbf_part,synth_cells,29220
 mbf_part,timed_endpoints,25126
 mbf_part,wire_length_um,150513
+mbf_part-eco,bench_cycles,12043
+mbf_part-eco,bench_element_to_uplink_cycles,32
+mbf_part-eco,bench_line_start_cycles,24
+mbf_part-eco,bench_uplink_samples_per_kcycle,1000
+mbf_part-eco,cell_area_um2,5092.93
+mbf_part-eco,core_area_um2,11630.6
+mbf_part-eco,die_area_um2,12160
+mbf_part-eco,excepted_endpoints,0
+mbf_part-eco,exceptions,1
+mbf_part-eco,hold_slack_ns,0.006695
+mbf_part-eco,period_ns,0.941
+mbf_part-eco,power_mw,57.7428
+mbf_part-eco,setup_slack_ns,0.01948
+mbf_part-eco,synth_cells,29098
+mbf_part-eco,timed_endpoints,25640
+mbf_part-eco,wire_length_um,157310
 mbf_tile,bench_cycles,12043
 mbf_tile,bench_element_to_uplink_cycles,32
 mbf_tile,bench_line_start_cycles,24
 mbf_tile,bench_uplink_samples_per_kcycle,1000
-mbf_tile,cell_area_um2,2566.93
+mbf_tile,cell_area_um2,2381
 mbf_tile,core_area_um2,110298
 mbf_tile,die_area_um2,112200
 mbf_tile,excepted_endpoints,0
 mbf_tile,exceptions,1
-mbf_tile,hold_slack_ns,0.010041
+mbf_tile,hold_slack_ns,0.009045
 mbf_tile,period_ns,0.941
-mbf_tile,power_mw,292.532
-mbf_tile,setup_slack_ns,0.041477
-mbf_tile,synth_cells,9159
+mbf_tile,power_mw,253.704
+mbf_tile,setup_slack_ns,0.053643
+mbf_tile,synth_cells,9221
 mbf_tile,timed_endpoints,15632
-mbf_tile,wire_length_um,260543
+mbf_tile,wire_length_um,257935
