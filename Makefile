@@ -13,7 +13,7 @@ MODES := func shift
 
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: FORCE all synth-part floorplan-part grid-part gplace-part place-part views-part \
+.PHONY: FORCE all ci-eco synth-part floorplan-part grid-part gplace-part place-part views-part \
         cts-part groute-part route-part final-part \
         synth-tile floorplan-tile grid-tile gplace-tile place-tile views-tile \
         cts-tile groute-tile route-tile final-tile handoff flat-timing signoff \
@@ -247,26 +247,46 @@ $(T)/flat/flat.%.metrics: $(P)/final.odb $(T)/final.odb flow/flat_timing.tcl con
 flat-timing: $(foreach mode,$(MODES),$(T)/flat/flat.$(mode).metrics)
 	@for mode in $(MODES); do echo "[$$mode]"; cat $(T)/flat/flat.$$mode.metrics $(T)/flat/flat.$$mode.boundary.rpt; done
 
-# Sign-off rebuilds both levels from the sources, then judges the partition
-# and the tile one after the other, since each run needs most of the
-# machine's memory, and ends with the project's own checks.
+# Sign-off rebuilds both levels and the ECO from the sources, judges the
+# frozen and the changed partition side by side, then both tiles, which
+# take their partitions' runs, and ends with the project's own checks of
+# the tile before and after the ECO. A run of a tile takes up to 15 GB.
 SIGNOFF_RUN = signoff run
+SIGNOFF_JOBS = 6
+SIGNOFF_CONFIGS := $(PART) $(PART)_eco $(TILE) $(TILE)_eco
+.PHONY: $(addprefix signoff-,$(SIGNOFF_CONFIGS)) eco-build
 signoff:
-	rm -rf $(P) $(T) build/handoff
+	rm -rf $(P) $(T) build/handoff $(ECO_BUILD)
 	$(MAKE) --no-print-directory final-part final-tile handoff flat-timing
-	$(SIGNOFF_RUN) signoff/$(PART).toml
-	$(SIGNOFF_RUN) signoff/$(TILE).toml
+	$(MAKE) --no-print-directory eco-build
+	$(MAKE) --no-print-directory -j 2 signoff-$(PART) signoff-$(PART)_eco
+	$(MAKE) --no-print-directory -j 2 signoff-$(TILE) signoff-$(TILE)_eco
 	$(MAKE) --no-print-directory own-checks
 	$(MAKE) --no-print-directory test-flat-ir
+	$(MAKE) --no-print-directory eco-own-checks
+
+$(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%:
+	$(SIGNOFF_RUN) signoff/$*.toml -j $(SIGNOFF_JOBS)
+
+# the ECO of the partition and the tile around it, with views and checks
+eco-build:
+	$(MAKE) --no-print-directory eco-part eco-equiv-part eco-designs eco-tile eco-handoff eco-flat-timing
 
 # CI on every landing: the function checks and coverage of both levels, the partition
 # through global placement with its checks and equivalence, the early
 # constraint checks of both levels, and the project's own tests
-ci: ci-function ci-flow ci-early test-check-floorplan unit test-own-checks
+ci: ci-function ci-eco ci-flow ci-early test-check-floorplan unit test-own-checks
 
 ci-function:
 	$(SIGNOFF_RUN) signoff/$(PART).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_$(PART)
 	$(SIGNOFF_RUN) signoff/$(TILE).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_$(TILE)
+
+# the patched sources of the dead-element mask change, their bench and unit
+# tests; their mutants run in the sign-off of the changed levels
+ci-eco: eco-designs
+	$(SIGNOFF_RUN) signoff/$(PART)_eco.toml --only lock,design,bench --out build/signoff/ci_$(PART)_eco
+	$(SIGNOFF_RUN) signoff/$(TILE)_eco.toml --only lock,design,bench --out build/signoff/ci_$(TILE)_eco
+	cd $(ECO_SRC) && python3 tests/run_unit.py --simulator='$(UNIT_SIM)' --parameter='$(UNIT_SIM_PARAMETER)'
 
 ci-early: $(P)/4_place.def $(T)/1_synth.v
 	$(SIGNOFF_RUN) signoff/$(PART).toml --early $(P)/4_place.def --out build/signoff/early_$(PART)
@@ -305,6 +325,8 @@ clean-flow:
 	rm -rf $(BUILD)
 
 include checks/checks.mk
+include eco/eco.mk
+include eco/tile.mk
 
 # pictures of the routed levels for the documents, drawn by flow/picture.tcl
 doc-images: $(P)/reports/routed.png $(T)/reports/routed.png

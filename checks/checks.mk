@@ -2,15 +2,16 @@ CHECKS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 
 include tools/checks.mk
 
-CHECKS := build/checks
+CHECKS ?= build/checks
 CHECK_PART ?= build/flow/mbf_part
 CHECK_TILE ?= build/flow/mbf_tile
 CHECK_FLAT ?= $(CHECK_TILE)/flat
 CHECK_CASES := tests/cases/checks
 CHECK_PYTHON := python3
 
-.PHONY: own-checks scan-shift scan-shift-part scan-shift-tile xprop xprop-netlist targets flat-check flat-ir \
-        test-own-checks test-scan-shift test-xprop test-targets test-flat-check test-flat-ir
+.PHONY: prefetch-mutants test-prefetch-mutants own-checks scan-shift scan-shift-part scan-shift-tile xprop xprop-netlist targets flat-check flat-ir \
+        eco-own-checks eco-frozen test-own-checks test-scan-shift test-xprop test-targets test-flat-check test-flat-ir \
+        test-eco-frozen
 
 # Every check runs even when an earlier one fails.
 own-checks:
@@ -42,17 +43,19 @@ xprop-netlist:
 	    --netlist $(CHECK_PART)/final.v --netlist $(CHECK_TILE)/final.v --simulator '$(CHECK_NETLIST_BENCH_SIM)'
 
 # targets that sign-off does not measure
+TARGETS_DESIGN ?= design.json
 targets:
-	@$(CHECK_PYTHON) checks/bench_run.py --plusargs +test=workload --log $(CHECKS)/bench/workload.log \
-	    --simulator '$(CHECK_BENCH_SIM)'
-	@$(CHECK_PYTHON) checks/bench_run.py --plusargs +test=latency --log $(CHECKS)/bench/latency.log \
-	    --simulator '$(CHECK_BENCH_SIM)'
+	@$(CHECK_PYTHON) checks/bench_run.py --design $(TARGETS_DESIGN) --plusargs +test=workload \
+	    --log $(CHECKS)/bench/workload.log --simulator '$(CHECK_BENCH_SIM)'
+	@$(CHECK_PYTHON) checks/bench_run.py --design $(TARGETS_DESIGN) --plusargs +test=latency \
+	    --log $(CHECKS)/bench/latency.log --simulator '$(CHECK_BENCH_SIM)'
 	@mkdir -p $(CHECKS)
 	@$(CHECK_PYTHON) tests/run_unit.py --only partition --simulator='$(UNIT_SIM)' --parameter='$(UNIT_SIM_PARAMETER)' > $(CHECKS)/unit.log 2>&1 \
 	    || (tail -5 $(CHECKS)/unit.log; echo "unit test of the partition failed"; exit 1)
 	@$(CHECK_PYTHON) checks/targets.py --part-dir $(CHECK_PART) --tile-dir $(CHECK_TILE) \
 	    --workload-log $(CHECKS)/bench/workload.log --latency-log $(CHECKS)/bench/latency.log \
-	    --unit-log $(CHECKS)/unit.log > $(CHECKS)/targets.txt; status=$$?; cat $(CHECKS)/targets.txt; exit $$status
+	    --unit-log $(CHECKS)/unit.log $(if $(TARGETS_ECO),--eco-dir $(TARGETS_ECO)) > $(CHECKS)/targets.txt; \
+	    status=$$?; cat $(CHECKS)/targets.txt; exit $$status
 
 # flat timing of the tile, as left by make flat-timing
 flat-check:
@@ -62,12 +65,39 @@ flat-check:
 # layouts and the power reports of both levels' sign-off runs
 FLAT_IR_FEED ?= straps
 FLAT_IR_MACROS ?= specification
+FLAT_IR_PART_SIGNOFF ?= build/signoff/mbf_part
+FLAT_IR_TILE_SIGNOFF ?= build/signoff/mbf_tile
 FLAT_IR_REPORT = $(CHECKS)/flat_ir.$(FLAT_IR_FEED)_$(FLAT_IR_MACROS).txt
 flat-ir:
 	@mkdir -p $(CHECKS)
 	@$(CHECK_PYTHON) checks/flat_ir.py --part-dir $(CHECK_PART) --tile-dir $(CHECK_TILE) --feed $(FLAT_IR_FEED) \
-	    --macro-load $(FLAT_IR_MACROS) --out $(CHECKS)/flat_ir --pnr '$(CHECK_PNR)' > $(FLAT_IR_REPORT); \
+	    --part-signoff $(FLAT_IR_PART_SIGNOFF) --tile-signoff $(FLAT_IR_TILE_SIGNOFF) --macro-load $(FLAT_IR_MACROS) --out $(CHECKS)/flat_ir --pnr '$(CHECK_PNR)' > $(FLAT_IR_REPORT); \
 	    status=$$?; cat $(FLAT_IR_REPORT); exit $$status
+
+# The same checks on the tile after the ECO, with the changed partition's
+# layout, flat timing and sign-off power, and the frozen top's. The targets
+# add the ECO's cell count against the frozen partition.
+ECO_SIGNOFF_PART ?= build/signoff/mbf_part-eco
+ECO_SIGNOFF_TILE ?= build/signoff/mbf_tile-eco
+ECO_DESIGN ?= build/eco/mbf_tile.json
+eco-own-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) eco-frozen || status=1; \
+	$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) targets CHECKS=$(CHECKS)/eco TARGETS_ECO=$(ECO_PART) \
+	    TARGETS_DESIGN=$(ECO_DESIGN) || status=1; \
+	$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) flat-check CHECK_PART=$(ECO_PART) CHECK_FLAT=$(ECO_TILE)/flat \
+	    || status=1; \
+	$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) flat-ir CHECKS=$(CHECKS)/eco CHECK_PART=$(ECO_PART) \
+	    FLAT_IR_PART_SIGNOFF=$(ECO_SIGNOFF_PART) FLAT_IR_TILE_SIGNOFF=$(ECO_SIGNOFF_TILE) || status=1; \
+	exit $$status
+
+# The ECO leaves the partition's abstract and the top's layout as they were.
+ECO_PART ?= build/eco/mbf_part
+ECO_TILE ?= build/eco/mbf_tile
+eco-frozen:
+	@$(CHECK_PYTHON) checks/eco_frozen.py --macro mbf_part --frozen-lef $(CHECK_PART)/views/mbf_part.lef \
+	    --lef $(ECO_PART)/views/mbf_part.lef --top mbf_tile --frozen-gds $(CHECK_TILE)/final.gds \
+	    --gds $(ECO_TILE)/final.gds
 
 # Each check must fail on its bad case. The cases are copied so that every
 # netlist is newer than its stitch record and every timing report newer
@@ -111,6 +141,19 @@ test-flat-check:
 	then echo "flat timing check passed negative slack"; exit 1; \
 	else echo "flat timing check failed as expected"; fi
 
+# A partition abstract with one pin moved by a track must fail. The top is
+# compared with itself here, to keep the case short.
+test-eco-frozen:
+	@mkdir -p $(CHECKS)/cases/eco_frozen
+	@awk '/^  PIN fe_data\[0\]$$/ { pin = 1 } pin && /^ *RECT / { $$2 = sprintf("%.3f", $$2 + 0.048); \
+	    $$4 = sprintf("%.3f", $$4 + 0.048); pin = 0 } { print }' $(CHECK_PART)/views/mbf_part.lef \
+	    > $(CHECKS)/cases/eco_frozen/moved_pin.lef
+	@if $(CHECK_PYTHON) checks/eco_frozen.py --macro mbf_part --frozen-lef $(CHECK_PART)/views/mbf_part.lef \
+	    --lef $(CHECKS)/cases/eco_frozen/moved_pin.lef --top mbf_tile --frozen-gds $(CHECK_TILE)/final.gds \
+	    --gds $(CHECK_TILE)/final.gds; \
+	then echo "ECO frozen check passed a moved pin"; exit 1; \
+	else echo "ECO frozen check failed as expected"; fi
+
 # A tile fed only at the ends of its M9 straps must fail. This case needs
 # the routed layouts and both sign-off runs, so it runs after make signoff
 # and not in CI.
@@ -118,3 +161,17 @@ test-flat-ir:
 	@if $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) flat-ir FLAT_IR_FEED=ends; \
 	then echo "flat IR check passed a tile fed at its edges alone"; exit 1; \
 	else echo "flat IR check failed as expected"; fi
+
+# The two surviving prefetch mutants against the unmutated design, from reset
+# with the partition's own control logic in front of one delay line
+prefetch-mutants:
+	@$(CHECK_PYTHON) checks/prefetch_mutants.py --out build/mutant_proof --reference '$(PREFETCH_REF)' \
+	    --synthesis '$(PREFETCH_SYNTH)' --equiv '$(PREFETCH_EQUIV)' --template $(PREFETCH_EQUIV_TEMPLATE)
+
+# A mutant that changes the sums must not pass
+test-prefetch-mutants:
+	@if $(CHECK_PYTHON) checks/prefetch_mutants.py --out build/mutant_proof --mutant line86 \
+	    --reference '$(PREFETCH_REF)' --synthesis '$(PREFETCH_SYNTH)' --equiv '$(PREFETCH_EQUIV)' \
+	    --template $(PREFETCH_EQUIV_TEMPLATE) --equiv-budget 300; \
+	then echo "prefetch mutant check passed a mutant that changes the sums"; exit 1; \
+	else echo "prefetch mutant check failed as expected"; fi
