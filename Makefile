@@ -251,22 +251,28 @@ flat-timing: $(foreach mode,$(MODES),$(T)/flat/flat.$(mode).metrics)
 # frozen and the changed partition side by side, then both tiles, which
 # take their partitions' runs, and ends with the project's own checks of
 # the tile before and after the ECO. A run of a tile takes up to 15 GB.
+# Every step after the builds runs even when an earlier one fails, and the
+# target fails at the end if any did. SIGNOFF_FLAGS = --release applies the
+# release bars.
 SIGNOFF_RUN = signoff run
 SIGNOFF_JOBS = 6
+SIGNOFF_FLAGS =
 SIGNOFF_CONFIGS := $(PART) $(PART)_eco $(TILE) $(TILE)_eco
 .PHONY: $(addprefix signoff-,$(SIGNOFF_CONFIGS)) eco-build
 signoff:
 	rm -rf $(P) $(T) build/handoff $(ECO_BUILD)
 	$(MAKE) --no-print-directory final-part final-tile handoff flat-timing
 	$(MAKE) --no-print-directory eco-build
-	$(MAKE) --no-print-directory -j 2 signoff-$(PART) signoff-$(PART)_eco
-	$(MAKE) --no-print-directory -j 2 signoff-$(TILE) signoff-$(TILE)_eco
-	$(MAKE) --no-print-directory own-checks
-	$(MAKE) --no-print-directory test-flat-ir
-	$(MAKE) --no-print-directory eco-own-checks
+	@status=0; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-$(PART) signoff-$(PART)_eco || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-$(TILE) signoff-$(TILE)_eco || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory test-flat-ir || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	exit $$status
 
 $(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%:
-	$(SIGNOFF_RUN) signoff/$*.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF_RUN) signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # the ECO of the partition and the tile around it, with views and checks
 eco-build:
