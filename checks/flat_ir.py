@@ -15,6 +15,10 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 NETS = ("VDD", "VSS")
 SUPPLY_VOLTS = 0.7
+
+# macro power that the specification sets for IR drop (the plan's power
+# section); the kit's views hold placeholders
+SPECIFICATION_MACRO_WATTS = {"fakeregfile_64x64": 1.2e-3, "fakeram_256x128": 3.0e-3}
 POINT = re.compile(r"\(\s*(\S+)\s+(\S+)((?:\s+\S+)?)\s*\)")
 
 
@@ -139,6 +143,31 @@ def write_sources(folder, wiring, units, layer, feed):
             f"{x / units:.3f},{y / units:.3f},{width / units:.3f},{volts}\n" for x, y, width in points))
 
 
+def write_pin_sources(folder, path, units, layer):
+    """Feed points at the centre of each supply pin shape on the layer."""
+    pins = re.search(r"^PINS \d+ ;\n(.*?)^END PINS\n", path.read_text(), re.S | re.M)
+    if not pins:
+        raise ValueError(f"{path}: no PINS section")
+    for net in NETS:
+        points = []
+        for statement in pins.group(1).split(";"):
+            if not re.match(rf"\s*- \S+ \+ NET {net} ", statement):
+                continue
+            for port in statement.split("+ PORT")[1:]:
+                shape = re.search(rf"\+ LAYER {layer} \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", port)
+                place = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) N\b", port)
+                if not shape or not place:
+                    raise ValueError(f"{path}: unread {net} pin port '{' '.join(port.split())[:80]}'")
+                x0, y0, x1, y1 = (int(value) for value in shape.groups())
+                x, y = (int(value) for value in place.groups())
+                points.append((x + (x0 + x1) / 2, y + (y0 + y1) / 2, min(x1 - x0, y1 - y0)))
+        if not points:
+            raise ValueError(f"{path}: no {layer} pins on {net}")
+        volts = SUPPLY_VOLTS if net == "VDD" else 0.0
+        (folder / f"{net}.vsrc").write_text("".join(
+            f"{x / units:.3f},{y / units:.3f},{width / units:.3f},{volts}\n" for x, y, width in points))
+
+
 def analyze(folder, command, powers):
     folder.mkdir(parents=True, exist_ok=True)
     with open(folder / "powers.tsv", "w") as handle:
@@ -171,7 +200,8 @@ def main():
     parser.add_argument("--tile-limits", default="signoff/mbf_tile.limits.toml")
     parser.add_argument("--feed", choices=("straps", "ends"), default="straps")
     parser.add_argument("--macro-load", choices=("specification", "added"), default="specification",
-                        help="macros at the specification's power, or at it added to their Liberty power")
+                        help="macros at the specification's power, or at their Liberty power with the "
+                             "limits' macro_mw added, as sign-off takes them")
     parser.add_argument("--out", default="build/checks/flat_ir")
     parser.add_argument("--pnr", required=True, help="command line that runs a Tcl script")
     args = parser.parse_args()
@@ -193,8 +223,8 @@ def main():
     tile_powers = read_powers(ROOT / args.tile_signoff / "power" / "instances.tsv")
 
     # Each cell draws its power from the sign-off run of its level, and each
-    # macro the specification's figure in place of its Liberty power, which
-    # is a placeholder in the kit's views.
+    # macro the specification's figure in place of its Liberty power, or
+    # that power with the limits' addition.
     faults = []
 
     def load(powers, name, master):
@@ -207,7 +237,7 @@ def main():
             faults.append(f"{key} is {master} in the layout and {cell} in the power report")
         if args.macro_load == "added":
             return watts + macro_watts.get(master, 0.0)
-        return macro_watts.get(master, watts)
+        return SPECIFICATION_MACRO_WATTS.get(master, watts)
 
     partitions = []
     tile_cells = []
@@ -226,14 +256,14 @@ def main():
         print("\n".join(faults[:20]))
         sys.exit(f"flat IR: {len(faults)} faults in the inputs")
 
-    # the partition alone, fed along its M6 pins as in its own sign-off
+    # the partition alone, fed at its M6 pins as in its own sign-off
     alone_dir = out / "partition"
     alone_dir.mkdir(parents=True, exist_ok=True)
     cells = [cell for cell in part_cells if cell[5] > 0]
     write_def(alone_dir / "flat.def", "mbf_part_alone", part, part["vias"],
               [f"- {name} {master} + FIXED ( {x} {y} ) {orient} ;" for name, master, x, y, orient, _ in cells],
               part["wiring"])
-    write_sources(alone_dir, part["wiring"], part["units"], "M6", "straps")
+    write_pin_sources(alone_dir, ROOT / args.part_dir / "final.def", part["units"], "M6")
     alone = analyze(alone_dir, command, [(cell[0], cell[5]) for cell in cells])
 
     # the tile with every partition copy in place
@@ -271,7 +301,7 @@ def main():
     print(f"flat IR drop, fed {feed}: {len(powers)} cells drawing "
           f"{sum(watts for _, watts in powers) * 1000:.1f} mW, macros at "
           + ("the specification's power" if args.macro_load == "specification" else
-             "their Liberty power and the specification's added"))
+             "their Liberty power with the limits' macro power added"))
     print(f"{'net':4} {'check':22} {'drop %':>7} {'limit %':>8}  result  where")
     for net in NETS:
         rows = []
