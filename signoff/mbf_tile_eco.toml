@@ -3,11 +3,12 @@ name = "mbf_tile-eco"
 design = "build/eco/mbf_tile.json"
 patience = 4
 
-# The top is the frozen one, layout and netlist alike. Only the partition
-# inside it changed, so the stream is merged anew with its ECO layout.
+# The top is the frozen one, layout and netlist alike: its DEF is a copy of
+# the frozen DEF. Only the partition inside it changed, so the stream is
+# merged anew with its ECO layout.
 [files]
 synth = "build/flow/mbf_tile/1_synth.v"
-def = "build/flow/mbf_tile/final.def"
+def = "build/eco/mbf_tile/final.def"
 gds = "build/eco/mbf_tile/final.gds"
 
 [frozen]
