@@ -195,9 +195,13 @@ Review of the power feed
        top's share of 1%.
      - high
      - The chip feeds every M9 strap along its length from its bump layer,
-       which the integration notes require. The tile's drop is analysed flat,
-       with each partition's cells in place, because the sign-off check
-       charges a partition's whole current at one point of each pin strap.
-     - The flat IR-drop check (``make flat-ir``), fed along the straps (the
-       top's share 0.75% on VDD and 0.72% on VSS, run 9), and its failing
-       case fed at the strap ends (2.03% and 2.09%, run 9).
+       which the integration notes require. The partition's supply pins are
+       the pieces of its M6 straps on which the tile's M7 straps land, so
+       that the sign-off check spreads each partition's current over all
+       840 landings a net instead of one point a strap. The tile's drop is
+       also analysed flat, with each partition's cells in place.
+     - Sign-off of the tile: 0.51% on VDD and 0.49% on VSS (run 12, 6.62%
+       and 6.27% in run 9). The flat IR-drop check (``make flat-ir``) at the
+       specification's macro power, fed along the straps: the top's share
+       0.46% and 0.43% (run 12 layouts), and its failing case fed at the
+       strap ends (``make test-flat-ir``).

@@ -9,9 +9,12 @@ towards the cable serializer.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels into ``build/handoff/``. The
-tile's views are the chip's; the partition's are there so that the tile can
-be rebuilt or re-timed flat.
+``make handoff`` writes the views of both levels into ``build/handoff/``, and
+``make eco-handoff`` those after the dead-element mask change into
+``build/handoff/eco/``. The tile's views are the chip's; the partition's are
+there so that the tile can be rebuilt or re-timed flat. After the change
+the tile's netlist, SPEF and constraints are those of the frozen tile, and
+its GDS and timing views hold the changed partition.
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +42,7 @@ Clock and reset
 ---------------
 
 ``clk`` enters at the centre of the south edge. The tile's insertion delay is
-about 306 ps at SS and 189 ps at FF, and its Liberty view carries it. The
+about 289 ps at SS and 177 ps at FF, and its Liberty view carries it. The
 chip's tree should balance the tile's clock pin against its other loads with
 that latency. ``rst_n`` is synchronous to ``clk`` and is registered at the pin,
 so it needs the chip's reset synchronizer ahead of it.
@@ -53,8 +56,47 @@ budgets of the interface specification. The serializer's retiming takes
 registers stand at those pins with no logic between. ``fe_data`` has 425 ps
 outside the tile. ``fe_phase`` marks the cycles in which the front end
 presents a new vector. Scan chains 4p to 4p + 3 run through partition p and
-chains 16 to 19 through the top. The chains are balanced within each level
-(1,382 or 1,383 flops in a partition chain, 825 or 826 in a top chain).
+chains 16 to 19 through the top. The chains are balanced within each level:
+825 or 826 flops in a top chain, and 1,382 or 1,383 in a partition chain,
+1,414 or 1,415 after the dead-element mask change.
+
+Partition budgets and flat timing
+---------------------------------
+
+Each partition port has a budget of the 941 ps cycle for the top's side,
+the same in all four placements; the partition is signed off with the rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 32 32
+
+   * - Ports
+     - Top's budget
+     - Top's worst share, frozen (run 12)
+     - Top's worst share, after the ECO (run 14)
+   * - ``fe_data``
+     - 485 ps
+     - 485.2 ps (``u_part1/fe_data[59]``), 0.2 ps over
+     - 484.2 ps (``u_part1/fe_data[59]``)
+   * - ``prm_*``
+     - 424 ps
+     - 370.4 ps (``u_part0``)
+     - 369.1 ps (``u_part0``)
+   * - ``fe_phase``, ``rst_n``
+     - 424 ps
+     - 328.9 and 214.6 ps (``u_part0``)
+     - 327.7 and 213.4 ps (``u_part0``)
+   * - ``sum_*`` (output)
+     - 424 ps
+     - 148.0 ps (``u_part0``)
+     - 149.2 ps (``u_part0``)
+
+Timed flat, with both netlists and their own parasitics, the tile has
++13.7 ps of setup slack at SS and +9.1 ps of hold slack at FF in func before
+the change, and +10.3 and +7.2 ps after it, on paths inside the partitions.
+The 0.2 ps by which the frozen tile's top exceeds
+the ``fe_data`` budget of ``u_part1`` leaves that path 175 ps of flat slack;
+it is listed as an open item of the frozen tile.
 
 Power
 -----
@@ -62,8 +104,39 @@ Power
 The tile's supply pins are its M9 straps (VDD and VSS), which the chip must
 feed along their length from its bump layer. Fed at the two ends of each
 strap alone, the top's drop exceeds its share (see the plan's power section).
-The static IR-drop
-limit of 3% per rail is shared as 1% in the tile's top level and 2% inside
-each partition. Each ``fakeregfile_64x64`` is taken at 1.2 mW and each
-``fakeram_256x128`` at 3.0 mW. These macros have a typical timing view only,
-so every timing and power figure that rests on them is an estimate.
+The static IR-drop limit of 3% per rail is shared as 1% in the tile's top
+level and 2% inside each partition. Fed along the straps, the sign-off
+analysis gives 0.51% for the top (run 12) and 1.79% inside a partition
+(runs 11 and 13). These figures charge each delay-line macro with its
+Liberty power alone (about 5.9 mW at the workload) and each focus macro with
+its Liberty power plus 3.0 mW. The tile draws 253.7 mW on the workload.
+
+The macros have a typical timing and power view only, so every figure that
+rests on them is an estimate: slack of paths that start or end at a macro,
+power and IR drop.
+
+Dead-element mask
+-----------------
+
+From the dead-element mask change on, each partition holds a 64-bit mask of
+its elements, written by a forward packet (downlink type 4) with entry
+address 0 (see the interface specification, section Dead-element mask). To
+mask elements in a running system:
+
+#. After reset every element is live. Send one forward packet to each
+   partition whose mask is not zero: the control symbol 0x40 + p for
+   partition p, a data symbol 0x00 for entry address 0, then eight data
+   symbols with mask bits 7 to 0, 15 to 8, and so on up to 63 to 56 (bit e
+   masks element e of the partition, that is ``fe_data`` bit 64p + e of the
+   tile), then four data symbols of any value.
+#. Leave at least one idle symbol between two forward packets: a packet that
+   ends while an earlier entry still waits is dropped.
+#. Send the line start. A mask whose forward packet ended before the
+   line-start symbol takes effect at that line's commit, 23 or 24 cycles
+   after the symbol, and holds for the whole line. One that ends up to 18
+   cycles after the symbol still does (its entry waits for the burst and
+   reaches the partition by cycle 21). Later ones wait for the next line.
+#. To clear the mask, write zeros the same way. A reset clears every mask.
+
+The chip's test program can check a mask on the uplink: a subarray whose
+elements are all masked gives sample words of value 0.

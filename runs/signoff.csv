@@ -47,3 +47,19 @@ mbf_tile,setup_slack_ns,0.053643
 mbf_tile,synth_cells,9221
 mbf_tile,timed_endpoints,15632
 mbf_tile,wire_length_um,257935
+mbf_tile-eco,bench_cycles,12043
+mbf_tile-eco,bench_element_to_uplink_cycles,32
+mbf_tile-eco,bench_line_start_cycles,24
+mbf_tile-eco,bench_uplink_samples_per_kcycle,1000
+mbf_tile-eco,cell_area_um2,2381
+mbf_tile-eco,core_area_um2,110298
+mbf_tile-eco,die_area_um2,112200
+mbf_tile-eco,excepted_endpoints,0
+mbf_tile-eco,exceptions,1
+mbf_tile-eco,hold_slack_ns,0.009045
+mbf_tile-eco,period_ns,0.941
+mbf_tile-eco,power_mw,254.424
+mbf_tile-eco,setup_slack_ns,0.053643
+mbf_tile-eco,synth_cells,9221
+mbf_tile-eco,timed_endpoints,15632
+mbf_tile-eco,wire_length_um,257935
