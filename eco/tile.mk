@@ -20,12 +20,6 @@ $(E)/views/$(PART).lef: $(E)/views/$(PART)_SS.lib
 
 ECO_PART_VIEWS := $(E)/views/$(PART).lef $(E)/views/$(PART)_SS.lib $(E)/views/$(PART)_TT.lib $(E)/views/$(PART)_FF.lib
 
-# The top's layout is the frozen one. A copy of its DEF stands for the
-# changed tile, so that the sign-off frozen check compares two files.
-$(ET)/final.def: $(T)/final.def
-	@mkdir -p $(ET)
-	@cp $< $@
-
 # the frozen top's stream with the changed partition's layout
 $(ET)/final.gds: $(T)/final.def $(E)/final.gds flow/gds_merge.py flow/gds_args.tcl
 	@echo "layout stream of $(TILE) with the ECO"
@@ -53,7 +47,7 @@ $(ET)/flat/flat.%.metrics: $(E)/final.odb $(T)/final.odb flow/flat_timing.tcl co
 
 eco-designs: $(ECO_BUILD)/$(PART).json $(ECO_BUILD)/$(TILE).json
 eco-views-part: $(ECO_PART_VIEWS)
-eco-tile: $(ET)/final.def $(ET)/final.gds $(ET)/views/$(TILE).lef $(ET)/views/$(TILE)_SS.lib $(ET)/views/$(TILE)_TT.lib \
+eco-tile: $(ET)/final.gds $(ET)/views/$(TILE).lef $(ET)/views/$(TILE)_SS.lib $(ET)/views/$(TILE)_TT.lib \
     $(ET)/views/$(TILE)_FF.lib
 
 eco-flat-timing: $(foreach mode,$(MODES),$(ET)/flat/flat.$(mode).metrics)

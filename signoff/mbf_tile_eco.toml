@@ -3,18 +3,19 @@ name = "mbf_tile-eco"
 design = "build/eco/mbf_tile.json"
 patience = 4
 
-# The top is the frozen one, layout and netlist alike: its DEF is a copy of
-# the frozen DEF. Only the partition inside it changed, so the stream is
-# merged anew with its ECO layout.
+# The top is the frozen one, netlist and layout alike. Only the partition
+# inside it changed, so the stream is merged anew with its ECO layout.
 [files]
 synth = "build/flow/mbf_tile/1_synth.v"
-def = "build/eco/mbf_tile/final.def"
+def = "build/flow/mbf_tile/final.def"
 gds = "build/eco/mbf_tile/final.gds"
 
+# Sign-off takes an unchanged layout for its own start, so the top is held
+# to its frozen netlist here; checks/eco_frozen.py compares its placement
+# and wiring in the two streams.
 [frozen]
-start = "build/flow/mbf_tile/final.def"
-keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
+start = "build/flow/mbf_tile/final.v"
+keep = ["ports", "netlist", "clock_tree", "logic"]
 reason = "the dead-element mask change is confined to the partition, whose outline and pins stay as they were, so nothing of the top may change"
 
 [[mode]]
