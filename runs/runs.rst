@@ -200,3 +200,23 @@ file of its number.
      - 0
      - 2,598
      - IR drop closed, focus macros clocked ahead, tile PASS
+   * - 13
+     - part (ECO)
+     - sign-off
+     - +10.3
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 5,142
+     - dead-element mask ECO, 1.46% cells added
+   * - 14
+     - tile (ECO)
+     - sign-off
+     - +49.3
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 2,598
+     - frozen top around the changed partition; frozen check reconfigured
