@@ -94,9 +94,9 @@ the same in all four placements; the partition is signed off with the rest.
 Timed flat, with both netlists and their own parasitics, the tile has
 +13.7 ps of setup slack at SS and +9.1 ps of hold slack at FF in func before
 the change, and +10.3 and +7.2 ps after it, on paths inside the partitions.
-The 0.2 ps by which the frozen tile's top exceeds
-the ``fe_data`` budget of ``u_part1`` leaves that path 175 ps of flat slack;
-it is listed as an open item of the frozen tile.
+The frozen tile's top exceeds the ``fe_data`` budget of ``u_part1`` by
+0.2 ps, while that path keeps 175 ps of flat slack. This stands as an open
+item of the frozen tile.
 
 Power
 -----
