@@ -1,5 +1,5 @@
 Run 12: tile with its M7 straps on the pin pieces, focus macros clocked ahead
-============================================================================
+=============================================================================
 
 The tile was rebuilt on the partition of run 11 (``make final-tile
 views-tile``, 6.5 minutes) and signed off (``signoff run

@@ -220,3 +220,13 @@ file of its number.
      - 0
      - 2,598
      - frozen top around the changed partition; frozen check reconfigured
+   * - 15
+     - part, tile, both after the ECO
+     - release
+     - +21.9, +49.3
+     - 0
+     - +9.8, +9.1
+     - 0
+     - 0
+     - 5,056, 2,598
+     - clean rebuild of 7a9a8ca, four SIGNOFF PASS with the release bars
