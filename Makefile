@@ -269,6 +269,7 @@ signoff:
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory test-flat-ir || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	$(MAKE) --no-print-directory test-eco-scan-shift || status=1; \
 	exit $$status
 
 $(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%:

@@ -11,8 +11,8 @@ from simulation import ROOT, CheckError, cell_models, run
 MARGIN = 256
 
 
-def stitch_record(level_dir):
-    log = level_dir / "4_place.log"
+def stitch_record(level_dir, record=None):
+    log = record or level_dir / "4_place.log"
     if not log.is_file():
         raise CheckError(f"no stitch record: {log} is missing")
     records = re.findall(r"^scan chains: ([\d ]+)$", log.read_text(), re.M)
@@ -34,8 +34,8 @@ def first_port(design):
     return int(match.group(1))
 
 
-def expected_chains(level, part_dir, tile_dir):
-    part = stitch_record(part_dir)
+def expected_chains(level, part_dir, tile_dir, part_record):
+    part = stitch_record(part_dir, part_record)
     if level == "part":
         start = first_port("mbf_part")
         return {start + chain: length for chain, length in enumerate(part)}
@@ -90,6 +90,7 @@ def main():
     parser.add_argument("--level", choices=["part", "tile"], required=True)
     parser.add_argument("--part-dir", default="build/flow/mbf_part")
     parser.add_argument("--tile-dir", default="build/flow/mbf_tile")
+    parser.add_argument("--part-record", help="the partition's stitch record, if not its placement log")
     parser.add_argument("--out", required=True)
     parser.add_argument("--simulator", required=True, help="command line with {files} and {top}")
     parser.add_argument("--timeout", type=int, default=1200)
@@ -101,7 +102,8 @@ def main():
     out_dir.mkdir(parents=True, exist_ok=True)
 
     try:
-        chains = expected_chains(args.level, part_dir, tile_dir)
+        part_record = ROOT / args.part_record if args.part_record else None
+        chains = expected_chains(args.level, part_dir, tile_dir, part_record)
         netlists = [part_dir / "final.v"] + ([tile_dir / "final.v"] if args.level == "tile" else [])
         files = cell_models(netlists, out_dir)
         files += [str(ROOT / "rtl/models/fakeregfile_64x64.sv"), str(ROOT / "rtl/models/fakeram_256x128.sv")]

@@ -60,10 +60,10 @@ endef
 
 # The target is the frozen routed netlist with the mask registers and the
 # elements' clear gates written in. It is proved equal to the patched RTL
-# before the routed partition takes it on.
+# before the routed partition takes on the same edits.
 $(E)/target.stamp: FORCE $(ECO_START)
 	@mkdir -p $(E)
-	@$(STAMP) $@ $(ECO_START) eco/target.tcl flow/open.tcl flow/settings/common.tcl flow/settings/$(PART).tcl \
+	@$(STAMP) $@ $(ECO_START) eco/target.tcl eco/target_edits.tcl flow/open.tcl flow/settings/common.tcl flow/settings/$(PART).tcl \
 	    constraints/$(PART).sdc constraints/$(PART).func.sdc
 
 $(E)/target.v: $(E)/target.stamp
@@ -78,13 +78,13 @@ $(E)/target.proved: $(E)/target.v $(E)/1_synth.v eco/target_check.tcl flow/equiv
 	$(call eco_equiv,$(ECO_TARGET_EQUIV_DIR),$(E)/target_equiv.log,NETLIST=$(E)/target.v,eco/target_check.tcl)
 	@touch $@
 
-# The routed partition takes on the target, placed, routed and checked.
+# The routed partition takes on the target's edits, placed, routed and checked.
 $(E)/eco.stamp: FORCE $(ECO_START) $(E)/target.proved
-	@$(STAMP) $@ $(ECO_START) $(E)/target.v eco/scan_source.tcl eco/eco.tcl \
+	@$(STAMP) $@ $(ECO_START) $(E)/target.v eco/target_edits.tcl eco/scan_source.tcl eco/eco.tcl \
 	    flow/open.tcl tools/eco_hooks.tcl tools/pnr_hooks.tcl flow/settings/common.tcl \
 	    flow/settings/$(PART).tcl constraints/$(PART).sdc constraints/$(PART).func.sdc
 
-$(E)/eco.odb: $(E)/eco.stamp
+$(E)/eco.odb $(E)/eco.chains: $(E)/eco.stamp
 	@echo "ECO of $(PART) on $(ECO_START)"
 	@CLOCK_TREE=built DESIGN=$(PART) DATABASE=$(ECO_START) TARGET=$(E)/target.v OUTPUT=$(E)/eco \
 	    $(PNR_ECO_RUN) eco/eco.tcl > $(E)/eco.log 2>&1 || (tail -20 $(E)/eco.log; exit 1)
@@ -129,10 +129,16 @@ $(E)/reports/eco.txt: $(foreach mode,$(MODES),$(E)/reports/before.$(mode).metric
 eco-src: $(ECO_BUILD)/src.ok
 eco-synth-part: $(E)/1_synth.v
 eco-target-part: $(E)/target.proved
-eco-part: $(E)/final.gds $(E)/reports/eco.txt
+eco-part: $(E)/final.gds $(E)/reports/eco.txt $(E)/reports/clock.rpt
 
 # equivalence of the routed ECO netlist with the patched RTL
 ECO_EQUIV_DIR = $(realpath $(E))/equiv
 eco-equiv-part: $(E)/final.odb $(E)/1_synth.v
 	@echo "equivalence of $(PART) with the ECO"
 	$(call eco_equiv,$(ECO_EQUIV_DIR),$(E)/equiv.log,DATABASE=$(E)/final.odb,flow/equiv_netlist.tcl)
+
+# clock arrivals at the registers after the ECO, beside the frozen report
+$(E)/reports/clock.rpt: $(E)/final.odb flow/clock_report.tcl
+	@mkdir -p $(E)/reports
+	@CLOCK_TREE=built DESIGN=$(PART) DATABASE=$(E)/final.odb SPEF=$(E)/$(PART).@CORNER@.spef REPORT=$(E)/reports/clock \
+	    $(PNR_RUN) flow/clock_report.tcl > $(E)/reports/clock.log 2>&1 || (tail -20 $(E)/reports/clock.log; exit 1)

@@ -87,11 +87,50 @@ foreach inst $idle {
 }
 puts "eco: [dict size $frozen] cells before, without fill and taps, [llength $idle] of them without loads"
 
-# netlist update
+# Hold is repaired up to the frozen design's own worst slack, so that no
+# path ends with less hold margin than the frozen partition had.
+extract_parasitics -ext_model_file $rc_rules -for_timing
+slack_line "eco: frozen"
+set hold_margin [expr {max($hold_margin, floor(10 * [sta::time_sta_ui [sta::worst_slack_cmd min]]) / 10.0)}]
+puts "eco: hold repaired to $hold_margin ps"
+
+# signal pins of each frozen net, to find the nets whose wires must go
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach term [$net getBTerms] {
+        lappend pins [$term getName]
+    }
+    return [lsort $pins]
+}
+
+set frozen_nets [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        dict set frozen_nets [$net getName] [net_pins $net]
+    }
+}
+
+# the target's edits, made on the routed database
 set touched {}
 remove_fillers
 global_route -start_incremental
-puts "eco: [take_netlist $::env(TARGET)] nets with other pins"
+source eco/target_edits.tcl
+
+proc read_text {path} {
+    set file [open $path]
+    set text [read $file]
+    close $file
+    return $text
+}
+
+write_verilog $output.edited.v
+if {[read_text $output.edited.v] ne [read_text $::env(TARGET)]} {
+    error "eco: the edited database differs from the proved target $::env(TARGET)"
+}
+puts "eco: netlist after the edits equals the proved target"
 
 set added {}
 foreach inst [$block getInsts] {
@@ -99,9 +138,77 @@ foreach inst [$block getInsts] {
         lappend added $inst
     }
 }
-puts "eco: [llength $added] cells from the new netlist"
+puts "eco: [llength $added] cells from the target"
 
-# clock sinks of the frozen tree, plain flops apart from clock gates
+# placement of the new cells
+set core [$block getCoreArea]
+set wide_net 64
+
+proc pulling_nets {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[[$iterm getMTerm] getName] in {CLK GCLK SE SI}} continue
+        if {[llength [$net getITerms]] > $::wide_net} continue
+        lappend nets $net
+    }
+    return $nets
+}
+
+proc net_point {net inst positions} {
+    set points {}
+    foreach iterm [$net getITerms] {
+        set other [$iterm getInst]
+        if {$other eq $inst} continue
+        if {[dict exists $positions [$other getName]]} {
+            lappend points [dict get $positions [$other getName]]
+        } elseif {[$other isPlaced]} {
+            lappend points [lrange [$iterm getAvgXY] 1 2]
+        }
+    }
+    foreach term [$net getBTerms] {
+        set box [$term getBBox]
+        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if {[llength $points] == 0} {
+        return ""
+    }
+    return [center $points]
+}
+
+proc settle {inst positions} {
+    set points {}
+    foreach net [pulling_nets $inst] {
+        set point [net_point $net $inst $positions]
+        if {$point ne ""} {
+            lappend points $point
+        }
+    }
+    if {[llength $points] == 0} {
+        return ""
+    }
+    return [center $points]
+}
+
+# Cells that are not anchored move to the mean of their nets, without the
+# clock, scan and wide nets such as reset, for a number of rounds.
+proc settle_all {cells anchored positions rounds} {
+    for {set round 0} {$round < $rounds} {incr round} {
+        set next $positions
+        foreach inst $cells {
+            if {[dict exists $anchored [$inst getName]]} continue
+            set point [settle $inst $positions]
+            if {$point ne ""} {
+                dict set next [$inst getName] $point
+            }
+        }
+        set positions $next
+    }
+    return $positions
+}
+
+# clock sinks of the frozen tree, plain flops apart from gated ones
 proc clock_kind {net} {
     while {1} {
         if {[llength [$net getBTerms]]} {
@@ -120,129 +227,174 @@ proc clock_kind {net} {
     }
 }
 
-proc nearest_net {sinks x y} {
-    set best ""
-    foreach sink $sinks {
-        lassign $sink sink_x sink_y net
-        set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $net
-            set best_distance $distance
-        }
-    }
-    return $best
+proc pin_xy {iterm} {
+    return [lrange [$iterm getAvgXY] 1 2]
 }
 
-# the net one level above a leaf of the frozen tree
-proc leaf_source {leaf} {
-    foreach iterm [$leaf getITerms] {
-        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-            return [[[$iterm getInst] findITerm A] getNet]
-        }
+# The pending mask registers and their gates stand on the entry registers
+# that load them, so that their gated branch is as compact as the entry
+# registers' own.
+set anchored [dict create]
+for {set bit 0} {$bit < 64} {incr bit} {
+    set entry_location [[register "u_param_rx.entry\[$bit\]"] getLocation]
+    foreach name [list "u_param_rx.mask\[$bit\]\$_DFF_P_" "u_param_rx.mask_next_gate\[$bit\]"] {
+        dict set anchored [[$block findInst [escaped $name]] getName] $entry_location
     }
-    return $leaf
 }
+set positions $anchored
+set start [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
+foreach inst $added {
+    if {[dict exists $positions [$inst getName]]} continue
+    set point [settle $inst [dict create]]
+    dict set positions [$inst getName] [expr {$point eq "" ? $start : $point}]
+}
+set positions [settle_all $added $anchored $positions 20]
 
-set kinds [dict create]
-set plain_sinks {}
-set gate_sinks {}
+# Each new plain flop joins the frozen plain leaf with the sink nearest to
+# it and stands beside that sink, so that the leaf wire grows by a stub.
+# A leaf takes at most two new sinks, to keep its delay and slew near
+# their frozen values. The flops' gates then settle again around them.
+set leaf_sinks {}
+set leaf_kinds [dict create]
 foreach inst [$block getInsts] {
-    if {![is_frozen $inst]} continue
+    if {![is_frozen $inst] || [$inst findITerm SI] eq "NULL"} continue
     set pin [$inst findITerm CLK]
     if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
     set net [$pin getNet]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-        lappend gate_sinks [list {*}[lrange [$pin getAvgXY] 1 2] $net]
-    } elseif {[$inst findITerm SI] ne "NULL"} {
-        if {![dict exists $kinds [$net getName]]} {
-            dict set kinds [$net getName] [clock_kind $net]
-        }
-        if {[dict get $kinds [$net getName]] eq "plain"} {
-            lappend plain_sinks [list {*}[lrange [$pin getAvgXY] 1 2] $net]
-        }
+    if {![dict exists $leaf_kinds [$net getName]]} {
+        dict set leaf_kinds [$net getName] [clock_kind $net]
+    }
+    if {[dict get $leaf_kinds [$net getName]] eq "plain"} {
+        lappend leaf_sinks [list {*}[pin_xy $pin] [$net getName] [$inst getLocation]]
     }
 }
-
-# A new clock gate sits amid its registers, with a strong buffer behind it
-# and one leaf buffer for each group of up to 16 registers. Its clock comes
-# from one level above the leaf of the nearest frozen gate, to make up for
-# the added buffer, so that its registers are clocked with their
-# neighbours. The gate is not copied per group, because the equivalence
-# check finds no partner for a copy.
-set clock_group 16
-foreach inst $added {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
-    set gated [[$inst findITerm GCLK] getNet]
-    set sinks {}
-    foreach iterm [$gated getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend sinks [list {*}[lrange [$iterm getAvgXY] 1 2] "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        }
-    }
-    lassign [center $sinks] x y
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-
-    set source [leaf_source [nearest_net $gate_sinks $x $y]]
-    set clock_pin [$inst findITerm CLK]
-    lappend touched [$clock_pin getNet]
-    $clock_pin disconnect
-    $clock_pin connect $source
-
-    set sinks [lsort -integer -index 0 $sinks]
-    set groups [expr {max(1, ([llength $sinks] + $clock_group - 1) / $clock_group)}]
-    for {set group 0} {$group < $groups} {incr group} {
-        set members [lrange $sinks [expr {$group * [llength $sinks] / $groups}] \
-            [expr {($group + 1) * [llength $sinks] / $groups - 1}]]
-        lassign [center $members] member_x member_y
-        lappend added [insert_buffer -buffer_cell $clock_leaf_buffer -load_pins [lmap member $members {lindex $member 2}] \
-            -location [list [ord::dbu_to_microns $member_x] [ord::dbu_to_microns $member_y]] \
-            -buffer_name clkeco_buf -net_name clkeco_net]
-    }
-    lappend added [insert_buffer -buffer_cell $clock_memory_buffer -net [$gated getName] \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name clkeco_buf -net_name clkeco_net]
-    puts "eco: [$inst getName] under [$source getName], [llength $sinks] registers in $groups groups"
-}
-
-# New plain flops are grouped by the leaf of the nearest frozen plain flop,
-# and each group of up to 16 gets a leaf buffer of its own under that
-# leaf's source, because joining the frozen leaves would load them and
-# delay the frozen flops that they clock.
-set plain_groups [dict create]
-foreach inst $added {
+set per_leaf 2
+set joined [dict create]
+set leaf_of [dict create]
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $added] {
     set pin [$inst findITerm CLK]
     if {[$inst findITerm SI] eq "NULL" || $pin eq "NULL" || [$pin getNet] eq "NULL"} continue
     if {[clock_kind [$pin getNet]] ne "plain"} continue
-    lassign [$pin getAvgXY] found x y
-    set source [leaf_source [nearest_net $plain_sinks $x $y]]
-    dict lappend plain_groups [$source getName] [list $x $y $pin]
-}
-set plain_buffers 0
-dict for {source_name sinks} $plain_groups {
-    set source [$block findNet $source_name]
-    set sinks [lsort -integer -index 0 $sinks]
-    set groups [expr {([llength $sinks] + $clock_group - 1) / $clock_group}]
-    for {set group 0} {$group < $groups} {incr group} {
-        set members [lrange $sinks [expr {$group * [llength $sinks] / $groups}] \
-            [expr {($group + 1) * [llength $sinks] / $groups - 1}]]
-        set load_pins {}
-        foreach member $members {
-            set pin [lindex $member 2]
-            lappend touched [$pin getNet]
-            $pin disconnect
-            $pin connect $source
-            lappend load_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+    lassign [dict get $positions [$inst getName]] x y
+    set best ""
+    foreach sink $leaf_sinks {
+        lassign $sink sink_x sink_y net_name location
+        if {[dict exists $joined $net_name] && [dict get $joined $net_name] >= $per_leaf} continue
+        set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $sink
+            set best_distance $distance
         }
-        lassign [center $members] member_x member_y
-        lappend added [insert_buffer -buffer_cell $clock_leaf_buffer -load_pins $load_pins \
-            -location [list [ord::dbu_to_microns $member_x] [ord::dbu_to_microns $member_y]] \
-            -buffer_name clkeco_buf -net_name clkeco_net]
-        lappend touched $source
-        incr plain_buffers
+    }
+    if {$best eq ""} {
+        error "eco: no frozen leaf with room for [$inst getName]"
+    }
+    lassign $best sink_x sink_y net_name location
+    dict incr joined $net_name
+    dict set leaf_of [$inst getName] $net_name
+    dict set anchored [$inst getName] $location
+    dict set positions [$inst getName] $location
+}
+set positions [settle_all $added $anchored $positions 20]
+
+foreach inst $added {
+    lassign [dict get $positions [$inst getName]] x y
+    set x [expr {min(max(int($x), [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+    set y [expr {min(max(int($y), [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+dict for {name net_name} $leaf_of {
+    set pin [[$block findInst $name] findITerm CLK]
+    lappend touched [[$pin getNet] getName] $net_name
+    $pin disconnect
+    $pin connect [$block findNet $net_name]
+}
+puts "eco: [dict size $leaf_of] new plain flops beside a sink of [dict size $joined] frozen leaves,\
+    at most $per_leaf a leaf"
+
+proc sink_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+proc only_load {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [$iterm getInst]
+        }
+    }
+    if {[llength $loads] != 1} {
+        error "eco: [$net getName] has [llength $loads] loads, one buffer expected"
+    }
+    return [lindex $loads 0]
+}
+
+# The new clock gate already shares the entry gate's clock net. Its branch
+# copies the entry gate's: one buffer behind the gate and the same number
+# of leaf buffers of the same cell, so that the mask registers are clocked
+# with the entry registers beside them.
+set entry_gate [$block findInst u_param_rx.u_entry_gate.u_cell]
+set mask_gate [$block findInst u_param_rx.u_mask_gate.u_cell]
+if {[[$entry_gate findITerm CLK] getNet] ne [[$mask_gate findITerm CLK] getNet]} {
+    error "eco: the mask gate is not on the entry gate's clock net"
+}
+set entry_root [only_load [[$entry_gate findITerm GCLK] getNet]]
+set entry_leaves {}
+set entry_sinks 0
+foreach iterm [[[$entry_root findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+        set leaf [$iterm getInst]
+        lappend entry_leaves $leaf
+        incr entry_sinks [sink_count [[$leaf findITerm Y] getNet]]
     }
 }
-puts "eco: new plain flops on $plain_buffers leaf buffers of their own"
+set leaf_cell [[[lindex $entry_leaves 0] getMaster] getName]
+set root_cell [[$entry_root getMaster] getName]
+
+proc split_sinks {sinks groups} {
+    if {$groups <= 1} {
+        return [list $sinks]
+    }
+    set xs [lmap sink $sinks {lindex $sink 0}]
+    set ys [lmap sink $sinks {lindex $sink 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sinks [lsort -integer -index $axis $sinks]
+    set low [expr {$groups / 2}]
+    set cut [expr {[llength $sinks] * $low / $groups}]
+    return [concat [split_sinks [lrange $sinks 0 [expr {$cut - 1}]] $low] \
+        [split_sinks [lrange $sinks $cut end] [expr {$groups - $low}]]]
+}
+
+set gated [[$mask_gate findITerm GCLK] getNet]
+set sinks {}
+foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend sinks [list {*}[lrange [$iterm getAvgXY] 1 2] "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+}
+lassign [center $sinks] x y
+$mask_gate setLocation $x $y
+set groups [split_sinks $sinks [llength $entry_leaves]]
+foreach members $groups {
+    lassign [center $members] member_x member_y
+    lappend added [insert_buffer -buffer_cell $leaf_cell -load_pins [lmap member $members {lindex $member 2}] \
+        -location [list [ord::dbu_to_microns $member_x] [ord::dbu_to_microns $member_y]] \
+        -buffer_name clkeco_buf -net_name clkeco_net]
+}
+lappend added [insert_buffer -buffer_cell $root_cell -net [$gated getName] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name clkeco_buf -net_name clkeco_net]
+puts "eco: [$mask_gate getName] beside [$entry_gate getName], [llength $sinks] registers on\
+    [llength $groups] $leaf_cell leaves behind a $root_cell, as its [llength $entry_leaves] leaves of $entry_sinks"
 
 # chains as routed, each member with the pin that follows it
 set follower [dict create]
@@ -304,7 +456,7 @@ foreach flop $new_flops {
     lassign $best name chain
     set previous [$block findInst $name]
     set next [dict get $follower $name]
-    lappend touched [$next getNet] [[$previous findITerm QN] getNet]
+    lappend touched [[$next getNet] getName] [[[$previous findITerm QN] getNet] getName]
     $next disconnect
     [$flop findITerm SI] connect [[$previous findITerm QN] getNet]
     $next connect [[$flop findITerm QN] getNet]
@@ -319,6 +471,9 @@ foreach flop $new_flops {
 }
 puts "eco: [llength $new_flops] new flops stitched, [join $taken { }] by chain"
 puts "scan chains: [join $lengths { }]"
+set record [open $output.chains w]
+puts $record "scan chains: [join $lengths { }]"
+close $record
 
 # Gates that the edit left without loads go. Cells that drove nothing in the
 # frozen design stay as they were.
@@ -327,7 +482,7 @@ while {[llength [set dead [dead_cells $block]]]} {
     foreach inst $dead {
         foreach iterm [$inst getITerms] {
             if {[$iterm getNet] ne "NULL"} {
-                lappend touched [$iterm getNet]
+                lappend touched [[$iterm getNet] getName]
             }
         }
         odb::dbInst_destroy $inst
@@ -363,23 +518,30 @@ foreach inst $locked {
 check_placement -verbose
 
 # Every net of a new, resized or moved cell, and every net whose pins
-# changed, is routed again.
+# differ from the frozen net's, is routed again.
 foreach inst [$block getInsts] {
     if {![is_logic $inst]} continue
     if {[is_frozen $inst] && [list [$inst getOrigin] [[$inst getMaster] getName]] eq [dict get $frozen [$inst getName]]} continue
     foreach iterm [$inst getITerms] {
         if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-            lappend touched [$iterm getNet]
+            lappend touched [[$iterm getNet] getName]
         }
     }
 }
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {![dict exists $frozen_nets [$net getName]] || [dict get $frozen_nets [$net getName]] ne [net_pins $net]} {
+        lappend touched [$net getName]
+    }
+}
 set destroyed 0
-foreach net [lsort -unique $touched] {
-    if {[catch {$net getWire} wire] || $wire eq "NULL"} continue
-    odb::dbWire_destroy $wire
+foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
     incr destroyed
 }
-puts "eco: wires of $destroyed more nets removed"
+puts "eco: wires of $destroyed nets removed"
 global_route -end_incremental
 
 estimate_parasitics -global_routing
