@@ -1,13 +1,6 @@
 # The layout tool's own ECO commands and options, called by the ECO scripts
 # in eco/.
 
-# The routed design takes on the logic of a new netlist: registers, macros
-# and ports pair by name, the cones that changed come in near their loads,
-# dead cells go and the wires of changed nets are removed.
-proc take_netlist {netlist} {
-    return [update_netlist $netlist]
-}
-
 # Setup repair on failing paths alone, without moving cells or rebuilding
 # logic, and hold repair only at the ends that miss, so that the cells of
 # paths that still meet stay as frozen.
