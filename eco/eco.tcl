@@ -396,6 +396,39 @@ lappend added [insert_buffer -buffer_cell $root_cell -net [$gated getName] \
 puts "eco: [$mask_gate getName] beside [$entry_gate getName], [llength $sinks] registers on\
     [llength $groups] $leaf_cell leaves behind a $root_cell, as its [llength $entry_leaves] leaves of $entry_sinks"
 
+# Each new flop takes the scan enable net of the nearest frozen flop, a
+# leaf of the enable's buffer tree, since the net that the target gives it
+# may now be far away.
+set enable_sinks {}
+foreach inst [$block getInsts] {
+    if {![is_frozen $inst] || [$inst findITerm SE] eq "NULL" || [[$inst findITerm SE] getNet] eq "NULL"} continue
+    lappend enable_sinks [list {*}[$inst getLocation] [[[$inst findITerm SE] getNet] getName]]
+}
+set enables_moved 0
+foreach inst $added {
+    set enable [$inst findITerm SE]
+    if {$enable eq "NULL" || [$inst findITerm SI] eq "NULL"} continue
+    lassign [$inst getLocation] x y
+    set best ""
+    foreach sink $enable_sinks {
+        lassign $sink sink_x sink_y net_name
+        set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net_name
+            set best_distance $distance
+        }
+    }
+    if {[$enable getNet] ne "NULL" && [[$enable getNet] getName] eq $best} continue
+    if {[$enable getNet] ne "NULL"} {
+        lappend touched [[$enable getNet] getName]
+        $enable disconnect
+    }
+    $enable connect [$block findNet $best]
+    lappend touched $best
+    incr enables_moved
+}
+puts "eco: $enables_moved new flops on the scan enable net of their nearest frozen flop"
+
 # chains as routed, each member with the pin that follows it
 set follower [dict create]
 set chain_of [dict create]
@@ -426,8 +459,7 @@ puts "eco: chains as routed [join $lengths { }]"
 
 # New flops are stitched in behind the nearest flop of a chain that has not
 # yet taken its share, so that the chains stay balanced and each new scan
-# hop is short. A flop without a scan enable takes its neighbour's net, a
-# leaf of the enable's buffer tree.
+# hop is short.
 set new_flops {}
 foreach inst $added {
     set scan_in [$inst findITerm SI]
@@ -460,9 +492,7 @@ foreach flop $new_flops {
     $next disconnect
     [$flop findITerm SI] connect [[$previous findITerm QN] getNet]
     $next connect [[$flop findITerm QN] getNet]
-    if {[[$flop findITerm SE] getNet] eq "NULL"} {
-        [$flop findITerm SE] connect [[$previous findITerm SE] getNet]
-    }
+
     dict set follower $name [$flop findITerm SI]
     dict set follower [$flop getName] $next
     lappend members [list [$flop getName] $chain $flop_x $flop_y]
