@@ -134,6 +134,55 @@ def test_macros():
     print(f"  {summary[0].split()[1]} reads checked")
 
 
+# delay line prefetch slices, with the partition's line control
+
+def delay_line_stimulus(rng):
+    cycles = 2600
+    starts = []
+    cycle = 1040 + int(rng.integers(0, 4))
+    while cycle < cycles - 160:
+        starts.append(cycle)
+        cycle += int(rng.integers(150, 400))
+    entries = {}
+    for number, start in enumerate(starts):
+        elements = [(int(rng.integers(32, 481)), int(rng.integers(-16383, 16384))) for _ in range(8)]
+        if number == 0:
+            # limits, and initial delays outside them
+            elements[:4] = [(32, 16383), (480, -16383), (3, 9000), (511, -9000)]
+        for group in range(16):
+            delay, rate = elements[group // 2] if group % 2 == 0 else (int(rng.integers(0, 512)), 0)
+            entries[start + group] = (1 if group == 15 else 0, group, model.encode_entry(delay, rate))
+    rows = []
+    for cycle in range(cycles):
+        kind, group, data = entries.get(cycle, (0, 0, 0))
+        rows.append(f"{int(cycle < 4)} {int(cycle >= 5 and cycle % 2 == 1)} {int(rng.integers(0, 256)):02x} "
+                    f"{int(cycle in entries)} {kind} {group} {data:06x}\n")
+    return "".join(rows), len(starts)
+
+
+def test_delay_line():
+    for lanes in (32, 16):
+        for seed in (21, 22, 23):
+            name = f"delay_line_{lanes}_{seed}"
+            text, lines_loaded = delay_line_stimulus(np.random.default_rng(seed + lanes))
+            path = BUILD / f"{name}.stimulus"
+            path.write_text(text)
+            lines = simulate(name, "delay_line_tb",
+                             [UNIT / "delay_line_tb.sv", *rtl_files("part", "common", "models"),
+                              UNIT / "mbf_part_checks.sv"],
+                             {"LANES": lanes}, [f"+stimulus={path}"])
+            summary = next((line.split() for line in lines if line.startswith("CHECKS")), None)
+            if summary is None or len(summary) != 11:
+                raise Failure(f"{name}: no summary line in the simulation log")
+            counts = dict(zip(summary[1::2], map(int, summary[2::2])))
+            if counts["ERRORS"] != 0:
+                raise Failure(f"{name}: {counts['ERRORS']} slice errors")
+            if counts["loads"] != 8 * lines_loaded or min(counts["current"], counts["next"], counts["updates"]) == 0:
+                raise Failure(f"{name}: too little checked: {' '.join(summary)}")
+            print(f"  LANES {lanes} seed {seed}: {lines_loaded} lines, {counts['updates']} updates, "
+                  f"{counts['current']} current and {counts['next']} next slices equal to the stored words")
+
+
 # forward entries at the top, with probe partitions
 
 def test_tile_forward():
@@ -249,6 +298,11 @@ TESTS = {
     "tile_forward": test_tile_forward,
     "partition": test_partition,
 }
+
+
+# The ECO's patch of this file has the table above as context, so this entry
+# stays outside it.
+TESTS["delay_line"] = test_delay_line
 
 
 def main():
