@@ -94,6 +94,19 @@ slack_line "eco: frozen"
 set hold_margin [expr {max($hold_margin, floor(10 * [sta::time_sta_ui [sta::worst_slack_cmd min]]) / 10.0)}]
 puts "eco: hold repaired to $hold_margin ps"
 
+# worst clock slew of each frozen leaf's registers, and of all of them
+set leaf_slew [dict create]
+set frozen_clock_slew 0
+foreach pin [all_registers -clock_pins -edge_triggered] {
+    set slew [get_property $pin slew_max]
+    set net_name [get_full_name [get_nets -of_objects $pin]]
+    if {![dict exists $leaf_slew $net_name] || $slew > [dict get $leaf_slew $net_name]} {
+        dict set leaf_slew $net_name $slew
+    }
+    set frozen_clock_slew [expr {max($frozen_clock_slew, $slew)}]
+}
+puts [format "eco: worst register clock slew at SS %.1f ps" $frozen_clock_slew]
+
 # signal pins of each frozen net, to find the nets whose wires must go
 proc net_pins {net} {
     set pins {}
@@ -252,8 +265,16 @@ set positions [settle_all $added $anchored $positions 20]
 
 # Each new plain flop joins the frozen plain leaf with the sink nearest to
 # it and stands beside that sink, so that the leaf wire grows by a stub.
-# A leaf takes at most two new sinks, to keep its delay and slew near
-# their frozen values. The flops' gates then settle again around them.
+# A new sink and the leaf's new route raise its slew by up to 3 ps at SS,
+# so a leaf takes one sink for each 3 ps that it stands below the worst
+# frozen clock slew, and three at most, to keep its delay near its frozen
+# value. The flops' gates then settle again around them.
+set slew_per_sink 3.0
+set per_leaf 3
+set leaf_room [dict create]
+dict for {net_name slew} $leaf_slew {
+    dict set leaf_room $net_name [expr {min($per_leaf, int(($frozen_clock_slew - $slew) / $slew_per_sink))}]
+}
 set leaf_sinks {}
 set leaf_kinds [dict create]
 foreach inst [$block getInsts] {
@@ -264,11 +285,10 @@ foreach inst [$block getInsts] {
     if {![dict exists $leaf_kinds [$net getName]]} {
         dict set leaf_kinds [$net getName] [clock_kind $net]
     }
-    if {[dict get $leaf_kinds [$net getName]] eq "plain"} {
+    if {[dict get $leaf_kinds [$net getName]] eq "plain" && [dict get $leaf_room [$net getName]] > 0} {
         lappend leaf_sinks [list {*}[pin_xy $pin] [$net getName] [$inst getLocation]]
     }
 }
-set per_leaf 2
 set joined [dict create]
 set leaf_of [dict create]
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $added] {
@@ -279,7 +299,7 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     set best ""
     foreach sink $leaf_sinks {
         lassign $sink sink_x sink_y net_name location
-        if {[dict exists $joined $net_name] && [dict get $joined $net_name] >= $per_leaf} continue
+        if {[dict exists $joined $net_name] && [dict get $joined $net_name] >= [dict get $leaf_room $net_name]} continue
         set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
         if {$best eq "" || $distance < $best_distance} {
             set best $sink
@@ -312,7 +332,7 @@ dict for {name net_name} $leaf_of {
     $pin connect [$block findNet $net_name]
 }
 puts "eco: [dict size $leaf_of] new plain flops beside a sink of [dict size $joined] frozen leaves,\
-    at most $per_leaf a leaf"
+    at most $per_leaf a leaf, of [llength [lsort -unique [lmap sink $leaf_sinks {lindex $sink 2}]]] with room"
 
 proc sink_count {net} {
     set count 0
@@ -337,15 +357,39 @@ proc only_load {net} {
     return [lindex $loads 0]
 }
 
-# The new clock gate already shares the entry gate's clock net. Its branch
-# copies the entry gate's: one buffer behind the gate and the same number
-# of leaf buffers of the same cell, so that the mask registers are clocked
-# with the entry registers beside them.
+# The new clock gate's branch copies the entry gate's: a buffer of its own
+# in front of the gate on the same net as the entry gate's, one buffer
+# behind it and the same number of leaf buffers of the same cell, so that
+# the mask registers are clocked with the entry registers beside them. The
+# entry gate's buffer drives it alone, and a second gate on its net would
+# delay the entry registers by 5 ps at SS.
 set entry_gate [$block findInst u_param_rx.u_entry_gate.u_cell]
 set mask_gate [$block findInst u_param_rx.u_mask_gate.u_cell]
-if {[[$entry_gate findITerm CLK] getNet] ne [[$mask_gate findITerm CLK] getNet]} {
+set gate_net [[$entry_gate findITerm CLK] getNet]
+if {$gate_net ne [[$mask_gate findITerm CLK] getNet]} {
     error "eco: the mask gate is not on the entry gate's clock net"
 }
+set gate_drivers {}
+foreach iterm [$gate_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+        lappend gate_drivers [$iterm getInst]
+    }
+}
+if {[llength $gate_drivers] != 1 || [[lindex $gate_drivers 0] findITerm A] eq "NULL"} {
+    error "eco: the entry gate's clock net has no single buffer in front"
+}
+set gate_driver [lindex $gate_drivers 0]
+set mask_driver [odb::dbInst_create $block [$gate_driver getMaster] clkeco_gate_buf]
+set mask_clock [odb::dbNet_create $block clkeco_gate_net]
+$mask_clock setSigType CLOCK
+[$mask_driver findITerm A] connect [[$gate_driver findITerm A] getNet]
+[$mask_driver findITerm Y] connect $mask_clock
+[$mask_gate findITerm CLK] disconnect
+[$mask_gate findITerm CLK] connect $mask_clock
+$mask_driver setLocation {*}[$gate_driver getLocation]
+$mask_driver setPlacementStatus PLACED
+lappend added $mask_driver
+$mask_gate setLocation {*}[$entry_gate getLocation]
 set entry_root [only_load [[$entry_gate findITerm GCLK] getNet]]
 set entry_leaves {}
 set entry_sinks 0
@@ -381,8 +425,6 @@ foreach iterm [$gated getITerms] {
         lappend sinks [list {*}[lrange [$iterm getAvgXY] 1 2] "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     }
 }
-lassign [center $sinks] x y
-$mask_gate setLocation $x $y
 set groups [split_sinks $sinks [llength $entry_leaves]]
 foreach members $groups {
     lassign [center $members] member_x member_y
@@ -390,11 +432,13 @@ foreach members $groups {
         -location [list [ord::dbu_to_microns $member_x] [ord::dbu_to_microns $member_y]] \
         -buffer_name clkeco_buf -net_name clkeco_net]
 }
+lassign [$entry_root getLocation] x y
 lappend added [insert_buffer -buffer_cell $root_cell -net [$gated getName] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name clkeco_buf -net_name clkeco_net]
-puts "eco: [$mask_gate getName] beside [$entry_gate getName], [llength $sinks] registers on\
-    [llength $groups] $leaf_cell leaves behind a $root_cell, as its [llength $entry_leaves] leaves of $entry_sinks"
+puts "eco: [$mask_gate getName] beside [$entry_gate getName] behind a [[$gate_driver getMaster] getName] of its own,\
+    [llength $sinks] registers on [llength $groups] $leaf_cell leaves behind a $root_cell,\
+    as its [llength $entry_leaves] leaves of $entry_sinks"
 
 # Each new flop takes the scan enable net of the nearest frozen flop, a
 # leaf of the enable's buffer tree, since the net that the target gives it
