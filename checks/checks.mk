@@ -9,7 +9,7 @@ CHECK_FLAT ?= $(CHECK_TILE)/flat
 CHECK_CASES := tests/cases/checks
 CHECK_PYTHON := python3
 
-.PHONY: prefetch-mutants test-prefetch-mutants own-checks scan-shift scan-shift-part scan-shift-tile xprop xprop-netlist targets flat-check flat-ir \
+.PHONY: prefetch-mutants test-prefetch-mutants prefetch-induction test-prefetch-induction own-checks scan-shift scan-shift-part scan-shift-tile xprop xprop-netlist targets flat-check flat-ir \
         eco-own-checks eco-frozen eco-scan-shift test-own-checks test-scan-shift test-xprop test-targets test-flat-check \
         test-flat-ir test-eco-frozen test-eco-scan-shift
 
@@ -215,3 +215,14 @@ test-prefetch-mutants:
 	    --template $(PREFETCH_EQUIV_TEMPLATE) --equiv-budget 300; \
 	then echo "prefetch mutant check passed a mutant that changes the sums"; exit 1; \
 	else echo "prefetch mutant check failed as expected"; fi
+
+# The same two mutants by k-induction, with the held next word as invariant
+prefetch-induction:
+	@$(CHECK_PYTHON) checks/prefetch_induction.py --out build/mutant_induction
+
+# A mutant that changes the sums must give a counterexample, not an error
+test-prefetch-induction:
+	@$(CHECK_PYTHON) checks/prefetch_induction.py --out build/mutant_induction --mutant line86; \
+	status=$$?; \
+	if [ $$status -eq 1 ]; then echo "prefetch induction failed as expected"; \
+	else echo "prefetch induction ended with exit $$status on a mutant that changes the sums"; exit 1; fi
