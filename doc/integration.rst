@@ -73,30 +73,30 @@ the same in all four placements; the partition is signed off with the rest.
    * - Ports
      - Top's budget
      - Top's worst share, frozen (run 12)
-     - Top's worst share, after the ECO (run 14)
+     - Top's worst share, after the ECO (run 17)
    * - ``fe_data``
      - 485 ps
      - 485.2 ps (``u_part1/fe_data[59]``), 0.2 ps over
-     - 484.2 ps (``u_part1/fe_data[59]``)
+     - 485.2 ps (``u_part1/fe_data[59]``), 0.2 ps over
    * - ``prm_*``
      - 424 ps
      - 370.4 ps (``u_part0``)
-     - 369.1 ps (``u_part0``)
+     - 369.3 ps (``u_part0``)
    * - ``fe_phase``, ``rst_n``
      - 424 ps
      - 328.9 and 214.6 ps (``u_part0``)
-     - 327.7 and 213.4 ps (``u_part0``)
+     - 327.8 and 213.5 ps (``u_part0``)
    * - ``sum_*`` (output)
      - 424 ps
      - 148.0 ps (``u_part0``)
-     - 149.2 ps (``u_part0``)
+     - 149.1 ps (``u_part0``)
 
 Timed flat, with both netlists and their own parasitics, the tile has
 +13.7 ps of setup slack at SS and +9.1 ps of hold slack at FF in func before
-the change, and +10.3 and +7.2 ps after it, on paths inside the partitions.
-The frozen tile's top exceeds the ``fe_data`` budget of ``u_part1`` by
-0.2 ps, while that path keeps 175 ps of flat slack. This stands as an open
-item of the frozen tile.
+the change, and +13.6 and +9.1 ps after it, on paths inside the partitions.
+The top exceeds the ``fe_data`` budget of ``u_part1`` by 0.2 ps before and
+after the change, while that path keeps 175.3 and 177.6 ps of flat slack. This
+stands as an open item of the frozen top.
 
 Power
 -----

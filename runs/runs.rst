@@ -230,3 +230,23 @@ file of its number.
      - 0
      - 5,056, 2,598
      - clean rebuild of 7a9a8ca, four SIGNOFF PASS with the release bars
+   * - 16
+     - part, tile, both after the ECO
+     - release
+     - +13.7, +49.3
+     - 0
+     - +9.3, +9.1
+     - 0
+     - 0
+     - 5,136, 2,598
+     - ECO edits taken literally, own chain record; four SIGNOFF PASS; skew 20.7 ps from the entry gate's buffer
+   * - 17
+     - part, tile, both after the ECO
+     - release
+     - +13.6, +49.3
+     - 0
+     - +9.3, +9.1
+     - 0
+     - 0
+     - 5,136, 2,598
+     - clean rebuild of 10738db, four SIGNOFF PASS with the release bars; skew 18.7 ps as frozen
