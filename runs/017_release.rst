@@ -239,9 +239,13 @@ and 100%.
 Not run or not changed
 ----------------------
 
-``runs/signoff.csv`` still holds the figures of runs 11 to 14; the record
-check passed against it in all four runs (within 2%), so it was not
-renewed. The surviving mutants were not rerun in this record: their checks
+The record check passed against ``runs/signoff.csv`` (the figures of runs
+11 to 14) in all four configurations. The file was then renewed by
+``signoff run signoff/NAME.toml -j 6 --record`` on the same build, one run a
+configuration without the release bars (46 minutes, four SIGNOFF PASS),
+which changed the changed partition's hold, setup, power, cell area and
+wire length and the changed tile's power. The surviving mutants were not
+rerun in this record: their checks
 are ``make unit`` (the read scheduler's line 73) and ``make
 prefetch-induction`` (the prefetch's lines 76 and 78), which run outside
 ``make signoff``.

@@ -19,18 +19,18 @@ mbf_part-eco,bench_cycles,12043
 mbf_part-eco,bench_element_to_uplink_cycles,32
 mbf_part-eco,bench_line_start_cycles,24
 mbf_part-eco,bench_uplink_samples_per_kcycle,1000
-mbf_part-eco,cell_area_um2,5092.93
+mbf_part-eco,cell_area_um2,5086.61
 mbf_part-eco,core_area_um2,11630.6
 mbf_part-eco,die_area_um2,12160
 mbf_part-eco,excepted_endpoints,0
 mbf_part-eco,exceptions,1
-mbf_part-eco,hold_slack_ns,0.006695
+mbf_part-eco,hold_slack_ns,0.009085
 mbf_part-eco,period_ns,0.941
-mbf_part-eco,power_mw,57.7428
-mbf_part-eco,setup_slack_ns,0.01948
+mbf_part-eco,power_mw,57.6883
+mbf_part-eco,setup_slack_ns,0.019953
 mbf_part-eco,synth_cells,29098
 mbf_part-eco,timed_endpoints,25640
-mbf_part-eco,wire_length_um,157310
+mbf_part-eco,wire_length_um,159773
 mbf_tile,bench_cycles,12043
 mbf_tile,bench_element_to_uplink_cycles,32
 mbf_tile,bench_line_start_cycles,24
@@ -58,7 +58,7 @@ mbf_tile-eco,excepted_endpoints,0
 mbf_tile-eco,exceptions,1
 mbf_tile-eco,hold_slack_ns,0.009045
 mbf_tile-eco,period_ns,0.941
-mbf_tile-eco,power_mw,254.424
+mbf_tile-eco,power_mw,254.206
 mbf_tile-eco,setup_slack_ns,0.053643
 mbf_tile-eco,synth_cells,9221
 mbf_tile-eco,timed_endpoints,15632
