@@ -62,6 +62,7 @@
       "+test=reset",
       "+test=fill",
       "+test=config",
+      "+test=mask",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

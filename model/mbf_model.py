@@ -30,6 +30,8 @@ ENTRY_GROUP = 0
 ENTRY_LAST_GROUP = 1
 ENTRY_CONTROL = 2
 ENTRY_RESERVED = 3
+MASK_ADDRESS = 0
+MASK_BITS = (1 << ELEMENTS) - 1
 
 # line start timing, in cycles after the line-start symbol
 TABLE_READ_FIRST = 1
@@ -223,17 +225,33 @@ def subarray_sums(outputs):
     return sums
 
 
-class LineRun:
-    """One partition running one line from its commit."""
+def active_mask(entries, commit):
+    """Dead-element mask that a commit takes from (port cycle, mask) entries in bus order."""
+    mask = 0
+    for port, value in entries:
+        if port <= commit - 2:
+            mask = value
+    return mask
 
-    def __init__(self, bits, origin, delays, rates, control, lanes, updates):
+
+class LineRun:
+    """One partition running one line from its commit.
+
+    mask is the line's dead-element mask, bit e for element e. A masked
+    element's delay engine steps as usual and its output is held at zero.
+    """
+
+    def __init__(self, bits, origin, delays, rates, control, lanes, updates, mask=0):
         self.origin = origin
         self.lanes = lanes
         self.control = control
+        self.mask = mask & MASK_BITS
         self.first_update = first_valid_update(origin, lanes)
         self.steps, self.delay = delay_engine(delays, rates, updates, lanes)
         self.pointer = read_pointers(self.steps, self.delay[0], origin)
         self.outputs = accumulate(bits, self.pointer, self.steps, control, self.first_update)
+        dead = [(self.mask >> e) & 1 == 1 for e in range(self.outputs.shape[1])]
+        self.outputs[:, dead] = 0
         self.sums = subarray_sums(self.outputs)
 
     def consumed(self, element, update):
@@ -413,6 +431,7 @@ class TileModel:
 
         # table writes and entries in packet order, with line-start reads between
         control_entries = []
+        mask_entries = [[] for _ in range(PARTITIONS)]
         events = []
         entry_port = -math.inf
         for packet in packets:
@@ -438,6 +457,8 @@ class TileModel:
                     address = packet.data[0] & 0xF
                     data = int.from_bytes(bytes(packet.data[1:]), "little")
                     self.bus_entries.append((entry_port, packet.argument & 3, ENTRY_RESERVED, address, data))
+                    if address == MASK_ADDRESS:
+                        mask_entries[packet.argument & 3].append((entry_port, data & MASK_BITS))
 
         for start, line in line_starts:
             events.append((start + TABLE_READ_FIRST, 1, line, start))
@@ -467,10 +488,11 @@ class TileModel:
             for port, value in control_entries:
                 if port <= commit - 2:
                     control = Control(value)
-            words.update(self.run_line(loads[start][0], line, t0, commit, stop, control, last_out))
+            masks = [active_mask(entries, commit) for entries in mask_entries]
+            words.update(self.run_line(loads[start][0], line, t0, commit, stop, control, last_out, masks))
         return words
 
-    def run_line(self, words_of_line, line, t0, commit, stop, control, last_out):
+    def run_line(self, words_of_line, line, t0, commit, stop, control, last_out, masks=None):
         origin = (commit - t0 - 2) // 2
         period = update_period(self.lanes)
         first = first_valid_update(origin, self.lanes)
@@ -480,8 +502,12 @@ class TileModel:
         if stop != math.inf:
             last_update = (stop - commit) // period - 1
             frames = min(frames, max(0, (last_update - first + 1) // CIC_DECIMATION))
+        masks = masks or [0] * PARTITIONS
         self.log.append(f"line {line}: commit {commit}, origin {origin}, first valid sum {first}, "
                         f"{frames} frames, {control}")
+        for partition, mask in enumerate(masks):
+            if mask:
+                self.log.append(f"  partition {partition} dead-element mask {mask:016x}")
         if frames == 0:
             return {}
         updates = first + CIC_DECIMATION * frames
@@ -490,7 +516,8 @@ class TileModel:
         decimated = [None] * STREAMS
         for partition in range(PARTITIONS):
             delays, rates = line_parameters(table, line, partition)
-            run = LineRun(self.partition_bits(partition), origin, delays, rates, control, self.lanes, updates)
+            run = LineRun(self.partition_bits(partition), origin, delays, rates, control, self.lanes, updates,
+                          masks[partition])
             for subarray in range(SUBARRAYS):
                 samples = [signed(int(v), 18) & 0xFFFFFF for v in run.sums[first:, subarray]]
                 decimated[stream_index(partition, subarray)] = cic(samples)
@@ -545,6 +572,8 @@ class PartitionModel:
 
         cycles = sorted(t for t in entries if first <= t < stop)
         controls = [(t, entries[t][2] & 0xFFFF) for t in cycles if entries[t][0] == ENTRY_CONTROL]
+        masks = [(t, entries[t][2] & MASK_BITS) for t in cycles
+                 if entries[t][0] == ENTRY_RESERVED and entries[t][1] == MASK_ADDRESS]
         starts = [t for t in cycles if entries[t][0] == ENTRY_GROUP and entries[t][1] == 0]
         outputs = {}
         for index, start in enumerate(starts):
@@ -573,10 +602,12 @@ class PartitionModel:
                     element = group_element(group, slot)
                     delays[element], rates[element] = decode_entry(entry)
             updates = max(0, (line_stop - commit) // period)
-            run = LineRun(bits, origin, delays, rates, control, self.lanes, updates)
+            run = LineRun(bits, origin, delays, rates, control, self.lanes, updates, active_mask(masks, commit))
             self.runs.append((commit, run))
             self.log.append(f"commit {commit}, origin {origin}, first valid sum {run.first_update}, "
                             f"{updates} updates, {control}")
+            if run.mask:
+                self.log.append(f"  dead-element mask {run.mask:016x}")
             for n in range(run.first_update, updates):
                 for pair in range(2):
                     cycle = commit + period * n + SUM_OFFSET[self.lanes] + pair

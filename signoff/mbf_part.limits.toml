@@ -9,9 +9,12 @@ ir_drop_pct = 2.0
 top_layer = "M6"
 top_supply_layer = "M6"
 
-# No power is added to the delay-line macros: their own Liberty power at the
-# workload (5.9 mW each) is already above the 1.2 mW that the specification
-# sets for IR drop, and macro_mw would be added on top of it.
+# No power is added to the delay-line macros, since macro_mw would count in
+# the power goal as well. Their Liberty power at the workload is their own
+# figure; the specification's 1.2 mW per macro is applied by the flat IR
+# check of the tile.
+[power]
+workload = "test=workload"
 
 [[timing.clock]]
 name = ["clk"]
@@ -28,3 +31,8 @@ uncertainty_ns = [0.008, 0.028]
 [[goal]]
 figure = "die_area_um2"
 max = 12160
+
+# release 1.1 (57.6 mW at release 1.0.1)
+[[goal]]
+figure = "power_mw"
+max = 30.0

@@ -12,6 +12,7 @@ top_supply_layer = "M9"
 # The focus macro's own Liberty power at the workload stays just under the
 # specification's 3.0 mW, so that figure is added to it.
 [power]
+workload = "test=workload"
 macro_mw = { fakeram_256x128 = 3.0 }
 
 [[timing.clock]]
@@ -68,3 +69,9 @@ max = 24
 [[goal]]
 figure = "die_area_um2"
 max = 112200
+
+# release 1.1: four partitions at 30 mW and the top (253.7 mW at release
+# 1.0.1)
+[[goal]]
+figure = "power_mw"
+max = 135.0

@@ -103,6 +103,13 @@ module mbf_tile_tb;
   int control_value [$];
   int control_partition;
 
+  // dead-element masks, pending and of the running line
+  int mask_port [$];
+  int mask_target [$];
+  bit [63:0] mask_value [$];
+  bit [63:0] mask_pending [4];
+  bit [63:0] mask_active [4];
+
   // running line
   bit line_running;
   int line_number;
@@ -148,6 +155,7 @@ module mbf_tile_tb;
   int count_slice_skip;
   int count_saturate;
   int count_frames;
+  int count_masked;
 
   // reporting
 
@@ -255,6 +263,16 @@ module mbf_tile_tb;
       void'(control_port.pop_front());
       void'(control_value.pop_front());
     end
+    while (mask_port.size() > 0 && mask_port[0] <= cycle - 2) begin
+      mask_pending[mask_target[0]] = mask_value[0];
+      void'(mask_port.pop_front());
+      void'(mask_target.pop_front());
+      void'(mask_value.pop_front());
+    end
+    for (int p = 0; p < 4; p++) begin
+      mask_active[p] = mask_pending[p];
+      count_masked += $countones(mask_active[p]);
+    end
     if (load_unknown)
       fail($sformatf("bench: line %0d was started before all its table words were written", start_line));
     if (!phase_current)
@@ -347,7 +365,7 @@ module mbf_tile_tb;
         count_clamp++;
       end
       element_fraction[e] = x & 65535;
-      if (running && line_enable) begin
+      if (running && line_enable && !mask_active[e / 64][e % 64]) begin
         if (consumed > NOMINAL)
           count_skip++;
         if (consumed < NOMINAL)
@@ -377,19 +395,17 @@ module mbf_tile_tb;
     return entry_busy && packet_end + 1 <= entry_port - 1;
   endfunction
 
-  function automatic void make_entry(bit is_control, int value);
+  // returns the cycle in which the entry reaches the ports, or -1 for a dropped packet
+  function automatic int make_entry();
     int port;
     if (entry_dropped(cycle))
-      return;
+      return -1;
     port = cycle + 3;
     if (start_active && port >= start_cycle + 3 && port <= start_cycle + 18)
       port = start_cycle + 19;
     entry_busy = 1'b1;
     entry_port = port;
-    if (is_control) begin
-      control_port.push_back(port);
-      control_value.push_back(value);
-    end
+    return port;
   endfunction
 
   function automatic void accept_line_start(int line);
@@ -406,10 +422,15 @@ module mbf_tile_tb;
   endfunction
 
   function automatic void complete_packet();
+    int port;
+    bit [63:0] mask;
     case (open_type)
       TYPE_CONFIG: begin
-        if (open_argument == 0)
-          make_entry(1'b1, {payload[1], payload[0]});
+        port = (open_argument == 0) ? make_entry() : -1;
+        if (port >= 0) begin
+          control_port.push_back(port);
+          control_value.push_back({payload[1], payload[0]});
+        end
       end
       TYPE_TABLE: begin
         write_pending = 1'b1;
@@ -418,7 +439,16 @@ module mbf_tile_tb;
           write_data[8 * i +: 8] = payload[i + 1];
         write_due = cycle + 1;
       end
-      TYPE_FORWARD: make_entry(1'b0, 0);
+      TYPE_FORWARD: begin
+        port = make_entry();
+        if (port >= 0 && payload[0][3:0] == 4'd0) begin
+          for (int i = 0; i < 8; i++)
+            mask[8 * i +: 8] = payload[i + 1];
+          mask_port.push_back(port);
+          mask_target.push_back(open_argument & 3);
+          mask_value.push_back(mask);
+        end
+      end
       default: ;
     endcase
   endfunction
@@ -458,6 +488,13 @@ module mbf_tile_tb;
     control_port.delete();
     control_value.delete();
     control_partition = CONTROL_RESET;
+    mask_port.delete();
+    mask_target.delete();
+    mask_value.delete();
+    for (int p = 0; p < 4; p++) begin
+      mask_pending[p] = '0;
+      mask_active[p] = '0;
+    end
     line_running = 1'b0;
     sample_index = -1;
     foreach (uplink_expected[at])
@@ -543,7 +580,8 @@ module mbf_tile_tb;
 
   // every cycle is driven from this one process and the runs only queue
   // symbols, so that the runs stay small after inlining. a reset cycle is
-  // queued as -1 and a table write of an image word as one item.
+  // queued as -1, or as -2 - symbol where the run chooses the symbol that
+  // the reset must ignore, and a table write of an image word as one item.
   localparam int TABLE_ITEM = 'h10000;
 
   int queued [$];
@@ -569,8 +607,10 @@ module mbf_tile_tb;
       end
       if (packet.size() > 0) begin
         item = packet.pop_front();
-        if (item < 0)
+        if (item == -1)
           clock_cycle(1'b0, 9'(random32()));
+        else if (item < 0)
+          clock_cycle(1'b0, 9'(-2 - item));
         else
           clock_cycle(1'b1, 9'(item));
       end else begin
@@ -655,14 +695,30 @@ module mbf_tile_tb;
     flush();
   endtask
 
-  task automatic send_forward(int partition, int address, bit [95:0] data);
+  task automatic send_forward(int partition, int address, bit [95:0] data, bit in_reset = 1'b0);
     int unsigned r;
+    logic [8:0] symbols [14];
     r = random32();
-    push({5'b10100, r[1:0], partition[1:0]});
-    push({1'b0, r[7:4], address[3:0]});
+    symbols[0] = {5'b10100, r[1:0], partition[1:0]};
+    symbols[1] = {1'b0, r[7:4], address[3:0]};
     for (int i = 0; i < 12; i++)
-      push({1'b0, data[8 * i +: 8]});
+      symbols[i + 2] = {1'b0, data[8 * i +: 8]};
+    foreach (symbols[i]) begin
+      if (in_reset)
+        queued.push_back(-2 - int'(symbols[i]));
+      else
+        push(symbols[i]);
+    end
     flush();
+  endtask
+
+  // a mask for address 0, optionally timed so that its entry reaches the ports in cycle port
+  task automatic send_mask(int partition, bit [63:0] mask, int port = -1);
+    if (port >= 0)
+      wait_until(port - 16);
+    send_forward(partition, 0, {random32(), mask});
+    if (port >= 0 && (mask_port.size() == 0 || mask_port[$] != port))
+      fail($sformatf("bench: mask entry for partition %0d missed cycle %0d", partition, port));
   endtask
 
   task automatic write_line(int line);
@@ -776,8 +832,9 @@ module mbf_tile_tb;
   task automatic finish_run();
     drain();
     $display("FIGURE cycles %0d", cycle);
-    $display("%s: %0d frames, %0d skips, %0d repeats, %0d across a slice, %0d clamped, %0d saturated", test_name,
-             count_frames, count_skip, count_repeat, count_slice_skip, count_clamp, count_saturate);
+    $display("%s: %0d frames, %0d skips, %0d repeats, %0d across a slice, %0d clamped, %0d saturated, %0d masked",
+             test_name, count_frames, count_skip, count_repeat, count_slice_skip, count_clamp, count_saturate,
+             count_masked);
     $display("%s: %0d cycles, %0d lines, %0d uplink mismatches, %0d unknown outputs, %0d other errors",
              test_name, cycle, line_log.size(), mismatches, unknowns, errors);
     if (mismatches == 0 && unknowns == 0 && errors == 0) begin
@@ -1305,6 +1362,90 @@ module mbf_tile_tb;
     finish_run();
   endtask
 
+  // dead-element masks: commit timing, a silent subarray, reset, one mask per partition
+  task automatic test_mask();
+    bit [63:0] masks [8];
+    bit [63:0] silent;
+    int frame;
+    int frames;
+    choose_lines(8, 14, 1, 7, 3);
+    filler_mode = 1;
+    random_line(0, 32, 480, 6000);
+    random_line(1, 32, 480, 6000);
+    foreach (masks[i])
+      masks[i] = {random32(), random32()};
+    silent = '0;
+    for (int e = 0; e < 64; e++)
+      silent[e] = (element_subarray(e) == 2);
+    start_run();
+    write_line(0);
+    write_line(1);
+
+    // masks written in mid-line wait for the next commit, and the later of two replaces the earlier
+    send_line(0);
+    idle(60);
+    send_mask(0, masks[0]);
+    idle(60);
+    send_line(1);
+    idle(60);
+    send_mask(0, '0);
+    send_mask(1, masks[1]);
+    send_mask(1, masks[2]);
+    idle(40);
+    send_line(0);
+    idle(140);
+
+    // entry held behind the burst until start + 19, which still makes the commit
+    send_line(1);
+    send_mask(2, masks[3]);
+    if (mask_port[$] != start_cycle + 19)
+      fail($sformatf("bench: burst mask entry reaches the ports in cycle %0d", mask_port[$]));
+    idle(140);
+
+    // entries two cycles before, one cycle before and in the cycle of the commit
+    send_line(0);
+    send_mask(3, masks[4], load_commit - 2);
+    idle(140);
+    send_line(1);
+    send_mask(0, masks[5], load_commit - 1);
+    idle(140);
+    send_line(0);
+    send_mask(1, silent, load_commit);
+    idle(140);
+
+    // subarray 2 of partition 1 masked, so stream 6 carries zero samples
+    send_line(1);
+    frame = load_commit + 2 * first_valid_for(origin_for(load_commit)) + 32;
+    wait_until(frame + 16 * 4 + 9);
+    frames = 0;
+    for (int at = frame + 6; at < cycle; at += 16) begin
+      if (!uplink_observed.exists(at) || uplink_observed[at][15:0] != 16'h0)
+        fail($sformatf("stream 6 word in cycle %0d is not a zero sample", at));
+      frames++;
+    end
+    $display("mask: stream 6 checked for zero samples in %0d frames", frames);
+
+    // reset in mid-frame with a mask active and one still in the buffer, and a forward sent during reset
+    send_mask(3, masks[6]);
+    send_forward(0, 0, '1, 1'b1);
+    send_mask(2, masks[7]);
+    if (cycle - 13 != t0)
+      fail($sformatf("bench: forward after reset started in cycle %0d, t0 is %0d", cycle - 13, t0));
+    wait_until(t0 + 1010);
+    send_line(0);
+    idle(40);
+
+    // one mask per partition, and type 3 entries at other addresses that must change nothing
+    for (int p = 0; p < 4; p++)
+      send_mask(p, {random32(), random32()});
+    send_forward(1, 8, '1);
+    send_forward(3, 1, '1);
+    idle(30);
+    send_line(1);
+    idle(160);
+    finish_run();
+  endtask
+
   // random traffic of every kind
   task automatic test_random();
     int budget;
@@ -1429,6 +1570,11 @@ module mbf_tile_tb;
     count_slice_skip = 0;
     count_saturate = 0;
     count_frames = 0;
+    count_masked = 0;
+    for (int p = 0; p < 4; p++) begin
+      mask_pending[p] = '0;
+      mask_active[p] = '0;
+    end
     for (int l = 0; l < 16; l++)
       line_map[l] = l;
     for (int a = 0; a < 256; a++) begin
@@ -1462,6 +1608,7 @@ module mbf_tile_tb;
       "reset": test_reset();
       "fill": test_fill();
       "config": test_config();
+      "mask": test_mask();
       "random": test_random();
       default: begin
         $display("BENCH FAIL unknown run %s", test_name);

@@ -291,12 +291,30 @@ def test_partition():
                           f"{limit_in_interface}")
 
 
+# dead-element mask at the partition
+
+def test_dead_element():
+    for lanes in (32, 16):
+        lines = simulate(f"dead_element_{lanes}", "dead_element_tb",
+                         [UNIT / "dead_element_tb.sv", *rtl_files("part", "common", "models"),
+                          UNIT / "mbf_part_checks.sv"],
+                         {"LANES": lanes})
+        for line in lines:
+            if line.startswith("LINE"):
+                print(f"  LANES {lanes}: {line}")
+        summary = [line for line in lines if line.startswith("CHECKS")]
+        if not summary or not summary[0].endswith("ERRORS 0"):
+            raise Failure(f"LANES {lanes}: dead-element mask checks failed:\n" + "\n".join(lines[-10:]))
+        print(f"  LANES {lanes}: {summary[0].split()[1]} checks passed")
+
+
 TESTS = {
     "model": test_model,
     "delay_engine": test_delay_engine,
     "macros": test_macros,
     "tile_forward": test_tile_forward,
     "partition": test_partition,
+    "dead_element": test_dead_element,
 }
 
 

@@ -18,6 +18,7 @@ module mbf_delay_line #(
     input  logic [2:0]   turn,
     input  logic [8:0]   position,
     input  logic         clear,
+    input  logic [7:0]   mask,
     input  logic [3:0]   leak,
     input  logic [9:0]   step,
     output logic [111:0] values
@@ -64,8 +65,12 @@ module mbf_delay_line #(
         logic [1:0] count;
         logic       step_apply;
         logic       step_sample;
+        logic       element_clear;
 
         assign element_load = load && (load_slot == 3'(k));
+
+        // a dead element's accumulator is cleared in every cycle of the line
+        assign element_clear = clear || mask[k];
 
         mbf_delay_engine #(
             .LANES (LANES)
@@ -102,7 +107,7 @@ module mbf_delay_line #(
         mbf_accumulator u_accumulator (
             .clk     (clk),
             .scan_en (scan_en),
-            .clear   (clear),
+            .clear   (element_clear),
             .apply   (step_apply),
             .sample  (step_sample),
             .leak    (leak),

@@ -12,7 +12,8 @@ module mbf_param_rx (
     output logic        entry_last,
     output logic [3:0]  entry_group,
     output logic [95:0] entry,
-    output logic [14:0] control
+    output logic [14:0] control,
+    output logic [63:0] mask
 );
 
     localparam logic [14:0] CONTROL_RESET = 15'h5004;
@@ -20,6 +21,8 @@ module mbf_param_rx (
     logic       entry_clk;
     logic       valid_q;
     logic [1:0] type_q;
+    logic       mask_write;
+    logic       mask_clk;
 
     // entry registers, clocked only for a bus entry
     mbf_clock_gate u_entry_gate (
@@ -63,6 +66,24 @@ module mbf_param_rx (
             control <= CONTROL_RESET;
         end else if (valid_q && (type_q == 2'd2)) begin
             control <= entry[14:0];
+        end
+    end
+
+    // pending dead-element mask, from a type 3 entry at address 0
+    assign mask_write = valid_q && (type_q == 2'd3) && (entry_group == 4'd0);
+
+    mbf_clock_gate u_mask_gate (
+        .clk     (clk),
+        .enable  (rst || mask_write),
+        .scan_en (scan_en),
+        .gclk    (mask_clk)
+    );
+
+    always_ff @(posedge mask_clk) begin
+        if (rst) begin
+            mask <= '0;
+        end else begin
+            mask <= entry[63:0];
         end
     end
 

@@ -27,6 +27,7 @@ module mbf_part #(
     logic [3:0]  entry_group;
     logic [95:0] entry;
     logic [14:0] control;
+    logic [63:0] mask;
     logic        write_enable;
     logic [5:0]  write_address;
     logic [63:0] write_mask;
@@ -64,7 +65,8 @@ module mbf_part #(
         .entry_last  (entry_last),
         .entry_group (entry_group),
         .entry       (entry),
-        .control     (control)
+        .control     (control),
+        .mask        (mask)
     );
 
     mbf_write_pointer u_write_pointer (
@@ -103,6 +105,7 @@ module mbf_part #(
     // element bits by slice, bit 8 h + k of a slice being slot k of macro h
     for (genvar s = 0; s < 4; s++) begin : g_slice
         logic [15:0] fe_bits;
+        logic [15:0] mask_bits;
 
         for (genvar h = 0; h < 2; h++) begin : g_line
             for (genvar k = 0; k < 8; k++) begin : g_slot
@@ -110,6 +113,7 @@ module mbf_part #(
                 localparam int COLUMN = 4 * (s % 2) + 2 * h + k % 2;
 
                 assign fe_bits[8 * h + k] = fe_data[8 * ROW + COLUMN];
+                assign mask_bits[8 * h + k] = mask[8 * ROW + COLUMN];
             end
         end
 
@@ -128,6 +132,7 @@ module mbf_part #(
             .entry         (entry[24 * s +: 24]),
             .commit        (commit),
             .control       (control),
+            .mask          (mask_bits),
             .update        (update),
             .live          (full),
             .rotate        (rotate),

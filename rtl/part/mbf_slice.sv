@@ -13,6 +13,7 @@ module mbf_slice #(
     input  logic [23:0] entry,
     input  logic        commit,
     input  logic [14:0] control,
+    input  logic [15:0] mask,
     input  logic        update,
     input  logic        live,
     input  logic        rotate,
@@ -28,6 +29,7 @@ module mbf_slice #(
     logic [63:0]  west_data;
     logic [63:0]  east_data;
     logic [14:0]  control_active;
+    logic [15:0]  mask_active;
     logic         clear;
     logic [223:0] values;
 
@@ -48,6 +50,15 @@ module mbf_slice #(
     end
 
     assign clear = commit || !control_active[14];
+
+    // dead elements of the running line, bit 8 h + k for slot k of line h
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            mask_active <= '0;
+        end else if (commit) begin
+            mask_active <= mask;
+        end
+    end
 
     // even groups load the west line and odd groups the east line, slot g / 2
     mbf_delay_line #(
@@ -70,6 +81,7 @@ module mbf_slice #(
         .turn          (turn),
         .position      (position),
         .clear         (clear),
+        .mask          (mask_active[7:0]),
         .leak          (control_active[3:0]),
         .step          (control_active[13:4]),
         .values        (values[111:0])
@@ -95,6 +107,7 @@ module mbf_slice #(
         .turn          (turn),
         .position      (position),
         .clear         (clear),
+        .mask          (mask_active[15:8]),
         .leak          (control_active[3:0]),
         .step          (control_active[13:4]),
         .values        (values[223:112])
