@@ -16,6 +16,7 @@
     "rtl/part/mbf_read_sched.sv",
     "rtl/part/mbf_slice.sv",
     "rtl/part/mbf_sum_port.sv",
+    "rtl/part/mbf_write_buffer.sv",
     "rtl/part/mbf_write_pointer.sv"
   ],
   "inc": [],

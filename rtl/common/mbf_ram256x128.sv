@@ -1,5 +1,6 @@
 module mbf_ram256x128 (
     input  logic         clk,
+    input  logic         scan_en,
     input  logic         ce,
     input  logic         we,
     input  logic [7:0]   addr,
@@ -7,8 +8,18 @@ module mbf_ram256x128 (
     output logic [127:0] rdata
 );
 
-    fakeram_256x128 u_macro (
+    logic macro_clk;
+
+    // clocked only in reads and writes, since every clock edge costs power
+    mbf_clock_gate u_gate (
         .clk     (clk),
+        .enable  (ce),
+        .scan_en (scan_en),
+        .gclk    (macro_clk)
+    );
+
+    fakeram_256x128 u_macro (
+        .clk     (macro_clk),
         .ce_in   (ce),
         .we_in   (we),
         .addr_in (addr),

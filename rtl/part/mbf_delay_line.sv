@@ -4,10 +4,10 @@ module mbf_delay_line #(
     input  logic         clk,
     input  logic         rst,
     input  logic         scan_en,
-    input  logic         write_enable,
+    input  logic [6:0]   column_load,
+    input  logic         word_write,
     input  logic [5:0]   write_address,
-    input  logic [63:0]  write_data,
-    input  logic [63:0]  write_mask,
+    input  logic [7:0]   write_sample,
     input  logic         load,
     input  logic [2:0]   load_slot,
     input  logic [8:0]   load_delay,
@@ -31,16 +31,25 @@ module mbf_delay_line #(
     logic [7:0]  capture_next;
     logic [7:0]  next_valid;
     logic [71:0] delays;
+    logic [63:0] write_word;
+
+    mbf_write_buffer u_write_buffer (
+        .clk         (clk),
+        .scan_en     (scan_en),
+        .column_load (column_load),
+        .sample      (write_sample),
+        .word        (write_word)
+    );
 
     mbf_rf64x64 u_macro (
-        .clk   (clk),
-        .ren   (read_enable),
-        .raddr (read_address),
-        .rdata (read_data),
-        .wen   (write_enable),
-        .waddr (write_address),
-        .wdata (write_data),
-        .wmask (write_mask)
+        .clk     (clk),
+        .scan_en (scan_en),
+        .ren     (read_enable),
+        .raddr   (read_address),
+        .rdata   (read_data),
+        .wen     (word_write),
+        .waddr   (write_address),
+        .wdata   (write_word)
     );
 
     mbf_read_sched u_read_sched (

@@ -28,9 +28,9 @@ module mbf_part #(
     logic [95:0] entry;
     logic [14:0] control;
     logic [63:0] mask;
-    logic        write_enable;
+    logic [6:0]  column_load;
+    logic        word_write;
     logic [5:0]  write_address;
-    logic [63:0] write_mask;
     logic [8:0]  write_pointer;
     logic        full;
     logic        commit;
@@ -73,9 +73,9 @@ module mbf_part #(
         .clk           (clk),
         .rst           (rst),
         .fe_phase      (fe_phase),
-        .write_enable  (write_enable),
+        .column_load   (column_load),
+        .word_write    (word_write),
         .write_address (write_address),
-        .write_mask    (write_mask),
         .pointer       (write_pointer),
         .full          (full)
     );
@@ -124,9 +124,9 @@ module mbf_part #(
             .rst           (rst),
             .scan_en       (scan_en),
             .fe_bits       (fe_bits),
-            .write_enable  (write_enable),
+            .column_load   (column_load),
+            .word_write    (word_write),
             .write_address (write_address),
-            .write_mask    (write_mask),
             .entry_valid   (entry_valid),
             .entry_group   (entry_group),
             .entry         (entry[24 * s +: 24]),

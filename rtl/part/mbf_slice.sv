@@ -5,9 +5,9 @@ module mbf_slice #(
     input  logic        rst,
     input  logic        scan_en,
     input  logic [15:0] fe_bits,
-    input  logic        write_enable,
+    input  logic [6:0]  column_load,
+    input  logic        word_write,
     input  logic [5:0]  write_address,
-    input  logic [63:0] write_mask,
     input  logic        entry_valid,
     input  logic [3:0]  entry_group,
     input  logic [23:0] entry,
@@ -26,18 +26,17 @@ module mbf_slice #(
 
     localparam logic [14:0] CONTROL_RESET = 15'h5004;
 
-    logic [63:0]  west_data;
-    logic [63:0]  east_data;
+    logic [15:0]  samples;
     logic [14:0]  control_active;
+    logic         mask_clk;
     logic [15:0]  mask_active;
     logic         clear;
     logic [223:0] values;
 
     mbf_fe_capture u_fe_capture (
-        .clk       (clk),
-        .fe_bits   (fe_bits),
-        .west_data (west_data),
-        .east_data (east_data)
+        .clk     (clk),
+        .fe_bits (fe_bits),
+        .samples (samples)
     );
 
     // control word of the running line
@@ -51,11 +50,19 @@ module mbf_slice #(
 
     assign clear = commit || !control_active[14];
 
-    // dead elements of the running line, bit 8 h + k for slot k of line h
-    always_ff @(posedge clk) begin
+    // Dead elements of the running line, bit 8 h + k for slot k of line h.
+    // The gate opens on reset too, so that a reset clears a committed mask.
+    mbf_clock_gate u_mask_gate (
+        .clk     (clk),
+        .enable  (rst || commit),
+        .scan_en (scan_en),
+        .gclk    (mask_clk)
+    );
+
+    always_ff @(posedge mask_clk) begin
         if (rst) begin
             mask_active <= '0;
-        end else if (commit) begin
+        end else begin
             mask_active <= mask;
         end
     end
@@ -67,10 +74,10 @@ module mbf_slice #(
         .clk           (clk),
         .rst           (rst),
         .scan_en       (scan_en),
-        .write_enable  (write_enable),
+        .column_load   (column_load),
+        .word_write    (word_write),
         .write_address (write_address),
-        .write_data    (west_data),
-        .write_mask    (write_mask),
+        .write_sample  (samples[7:0]),
         .load          (entry_valid && !entry_group[0]),
         .load_slot     (entry_group[3:1]),
         .load_delay    (entry[8:0]),
@@ -93,10 +100,10 @@ module mbf_slice #(
         .clk           (clk),
         .rst           (rst),
         .scan_en       (scan_en),
-        .write_enable  (write_enable),
+        .column_load   (column_load),
+        .word_write    (word_write),
         .write_address (write_address),
-        .write_data    (east_data),
-        .write_mask    (write_mask),
+        .write_sample  (samples[15:8]),
         .load          (entry_valid && entry_group[0]),
         .load_slot     (entry_group[3:1]),
         .load_delay    (entry[8:0]),

@@ -1,13 +1,15 @@
 module mbf_write_pointer (
-    input  logic        clk,
-    input  logic        rst,
-    input  logic        fe_phase,
-    output logic        write_enable,
-    output logic [5:0]  write_address,
-    output logic [63:0] write_mask,
-    output logic [8:0]  pointer,
-    output logic        full
+    input  logic       clk,
+    input  logic       rst,
+    input  logic       fe_phase,
+    output logic [6:0] column_load,
+    output logic       word_write,
+    output logic [5:0] write_address,
+    output logic [8:0] pointer,
+    output logic       full
 );
+
+    logic write_enable;
 
     assign write_enable = fe_phase && !rst;
 
@@ -28,7 +30,12 @@ module mbf_write_pointer (
         end
     end
 
+    // samples 0 to 6 of a word go to the write buffers, sample 7 completes it
+    for (genvar j = 0; j < 7; j++) begin : g_column
+        assign column_load[j] = write_enable && (pointer[2:0] == 3'(j));
+    end
+
+    assign word_write = write_enable && (pointer[2:0] == 3'd7);
     assign write_address = pointer[8:3];
-    assign write_mask = {8{8'b1 << pointer[2:0]}};
 
 endmodule

@@ -48,30 +48,33 @@ module mbf_focus_table (
     assign address = table_done ? buffer[7:0] : read_address;
 
     mbf_ram256x128 u_ram0 (
-        .clk   (clk),
-        .ce    (enable),
-        .we    (table_done),
-        .addr  (address),
-        .wdata (write_word[127:0]),
-        .rdata (read_data[127:0])
+        .clk     (clk),
+        .scan_en (scan_en),
+        .ce      (enable),
+        .we      (table_done),
+        .addr    (address),
+        .wdata   (write_word[127:0]),
+        .rdata   (read_data[127:0])
     );
 
     mbf_ram256x128 u_ram1 (
-        .clk   (clk),
-        .ce    (enable),
-        .we    (table_done),
-        .addr  (address),
-        .wdata (write_word[255:128]),
-        .rdata (read_data[255:128])
+        .clk     (clk),
+        .scan_en (scan_en),
+        .ce      (enable),
+        .we      (table_done),
+        .addr    (address),
+        .wdata   (write_word[255:128]),
+        .rdata   (read_data[255:128])
     );
 
     mbf_ram256x128 u_ram2 (
-        .clk   (clk),
-        .ce    (enable),
-        .we    (table_done),
-        .addr  (address),
-        .wdata (write_word[383:256]),
-        .rdata (read_data[383:256])
+        .clk     (clk),
+        .scan_en (scan_en),
+        .ce      (enable),
+        .we      (table_done),
+        .addr    (address),
+        .wdata   (write_word[383:256]),
+        .rdata   (read_data[383:256])
     );
 
 endmodule
