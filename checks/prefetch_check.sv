@@ -9,7 +9,7 @@ module prefetch_check #(
     input  logic [3:0]   entry_address,
     input  logic [95:0]  entry_data,
     input  logic [95:0]  table_field,
-    input  logic [63:0]  write_data,
+    input  logic [7:0]   write_sample,
     input  logic         clear,
     input  logic [3:0]   leak,
     input  logic [9:0]   step,
@@ -38,9 +38,9 @@ module prefetch_check #(
     logic        entry_last;
     logic [3:0]  entry_group;
     logic [95:0] entry;
-    logic        write_enable;
+    logic [6:0]  column_load;
+    logic        word_write;
     logic [5:0]  write_address;
-    logic [63:0] write_mask;
     logic [8:0]  write_pointer;
     logic        full;
     logic        commit;
@@ -120,9 +120,9 @@ module prefetch_check #(
         .clk           (clk),
         .rst           (rst),
         .fe_phase      (fe_phase),
-        .write_enable  (write_enable),
+        .column_load   (column_load),
+        .word_write    (word_write),
         .write_address (write_address),
-        .write_mask    (write_mask),
         .pointer       (write_pointer),
         .full          (full)
     );
@@ -147,16 +147,16 @@ module prefetch_check #(
         .pair1         ()
     );
 
-    // The written bits, the control word and the slice's clear are free,
+    // The written samples, the control word and the slice's clear are free,
     // which allows every sequence that the partition can give them.
     mbf_delay_line u_line (
         .clk           (clk),
         .rst           (rst),
         .scan_en       (1'b0),
-        .write_enable  (write_enable),
+        .column_load   (column_load),
+        .word_write    (word_write),
         .write_address (write_address),
-        .write_data    (write_data),
-        .write_mask    (write_mask),
+        .write_sample  (write_sample),
         .load          (entry_valid && (entry_group[0] == EAST)),
         .load_slot     (entry_group[3:1]),
         .load_delay    (entry[8:0]),

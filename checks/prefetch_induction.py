@@ -54,6 +54,37 @@ def run(command, log, cwd, timeout=None):
     return result.returncode
 
 
+# A memory port behind a clock gate takes the free-running clock, with the
+# gate's enable ANDed into its own.
+def gate_memory_ports(module, cell_name, cell, gates, next_bit):
+    pins = cell["connections"]
+    width = int(cell["parameters"]["WIDTH"], 2)
+    ports = (("WR", int(cell["parameters"]["WR_PORTS"], 2), width), ("RD", int(cell["parameters"]["RD_PORTS"], 2), 1))
+    for side, count, enable_width in ports:
+        for port in range(count):
+            clock_bit = pins[f"{side}_CLK"][port]
+            if clock_bit not in gates:
+                continue
+            if side == "RD" and int(cell["parameters"]["RD_CLK_ENABLE"], 2) >> port & 1 == 0:
+                stop(f"{cell_name}: asynchronous read port {port} on a gated clock")
+            clock, enable = gates[clock_bit]
+            old = pins[f"{side}_EN"][port * enable_width:(port + 1) * enable_width]
+            new = list(range(next_bit, next_bit + enable_width))
+            next_bit += enable_width
+            module["cells"][f"{cell_name}$gate_{side.lower()}{port}"] = {
+                "hide_name": 1, "type": "$and",
+                "parameters": {"A_SIGNED": 0, "B_SIGNED": 0, "A_WIDTH": enable_width, "B_WIDTH": enable_width,
+                               "Y_WIDTH": enable_width},
+                "attributes": {},
+                "port_directions": {"A": "input", "B": "input", "Y": "output"},
+                "connections": {"A": old, "B": [enable] * enable_width, "Y": new}}
+            module["netnames"][f"{cell_name}$gate_{side.lower()}{port}_en"] = {"hide_name": 1, "bits": new,
+                                                                              "attributes": {}}
+            pins[f"{side}_EN"][port * enable_width:(port + 1) * enable_width] = new
+            pins[f"{side}_CLK"][port] = clock
+    return next_bit
+
+
 # Registers behind a clock gate cell become registers with an enable on the
 # free-running clock, which is exact with scan_en held low.
 def gates_to_enables(source, target):
@@ -69,10 +100,14 @@ def gates_to_enables(source, target):
             del module["cells"][cell_name]
     if not gates:
         stop(f"{source}: no clock gate cells found")
-    for cell_name, cell in module["cells"].items():
+    next_bit = 1 + max(bit for net in module["netnames"].values() for bit in net["bits"] if isinstance(bit, int))
+    for cell_name, cell in list(module["cells"].items()):
         pins = cell["connections"]
         clocks = [bit for pin, bits in pins.items() if "CLK" in pin for bit in bits]
         if not any(bit in gates for bit in clocks):
+            continue
+        if cell["type"] == "$mem_v2":
+            next_bit = gate_memory_ports(module, cell_name, cell, gates, next_bit)
             continue
         if cell["type"] != "$dff":
             stop(f"{cell_name}: {cell['type']} behind a clock gate")

@@ -9,7 +9,7 @@ module prefetch_induction #(
     input  logic [3:0]   entry_address,
     input  logic [95:0]  entry_data,
     input  logic [95:0]  table_field,
-    input  logic [63:0]  write_data,
+    input  logic [7:0]   write_sample,
     input  logic         clear,
     input  logic [3:0]   leak,
     input  logic [9:0]   step
@@ -55,7 +55,7 @@ module prefetch_induction #(
         .entry_address (entry_address),
         .entry_data    (entry_data),
         .table_field   (table_field),
-        .write_data    (write_data),
+        .write_sample  (write_sample),
         .clear         (clear),
         .leak          (leak),
         .step          (step),

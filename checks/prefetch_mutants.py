@@ -24,6 +24,7 @@ SOURCES = [
     "rtl/part/mbf_line_control.sv",
     "rtl/part/mbf_param_rx.sv",
     "rtl/part/mbf_read_sched.sv",
+    "rtl/part/mbf_write_buffer.sv",
     "rtl/part/mbf_write_pointer.sv",
 ]
 
@@ -44,7 +45,7 @@ MITER = """module prefetch_miter (
     input [3:0] entry_address,
     input [95:0] entry_data,
     input [95:0] table_field,
-    input [63:0] write_data,
+    input [7:0] write_sample,
     input clear,
     input [3:0] leak,
     input [9:0] step,
@@ -57,11 +58,11 @@ MITER = """module prefetch_miter (
     always @(posedge clk) started <= 1'b1;
     original u_original (.clk(clk), .tile_rst_n(reset_n), .line_start(line_start), .entry_send(entry_send),
         .entry_forward(entry_forward), .entry_address(entry_address), .entry_data(entry_data),
-        .table_field(table_field), .write_data(write_data), .clear(clear), .leak(leak), .step(step),
+        .table_field(table_field), .write_sample(write_sample), .clear(clear), .leak(leak), .step(step),
         .values(values_original));
     mutant u_mutant (.clk(clk), .tile_rst_n(reset_n), .line_start(line_start), .entry_send(entry_send),
         .entry_forward(entry_forward), .entry_address(entry_address), .entry_data(entry_data),
-        .table_field(table_field), .write_data(write_data), .clear(clear), .leak(leak), .step(step),
+        .table_field(table_field), .write_sample(write_sample), .clear(clear), .leak(leak), .step(step),
         .values(values_mutant));
     assign fail = values_original != values_mutant;
 endmodule
@@ -155,6 +156,8 @@ def gates_to_enables(source, target, name):
     for cell_name, cell in module["cells"].items():
         pins = cell["connections"]
         if "CLK" not in pins or pins["CLK"][0] not in gates:
+            if any(bit in gates for pin, bits in pins.items() if "CLK" in pin for bit in bits):
+                sys.exit(f"{cell_name}: {cell['type']} with a gated clock that is not its CLK pin")
             continue
         if cell["type"] != "$dff":
             sys.exit(f"{cell_name}: {cell['type']} behind a clock gate")

@@ -307,6 +307,40 @@ in ``tb/``.
        C + 2n + 7 (C + 4n + 9 at LANES = 16).
      - A decoder that applies one bit per update: ``LANES 32: sum port in
        cycle 1034 is (0, 134478848), model (0, 68652628752)``.
+   * - ``write_buffer``
+     - ``mbf_part`` at LANES = 32 and 16 with new random ``fe_data`` in every
+       cycle: after every clock edge all 64 words of all eight delay-line
+       macro models equal the words that the interface's rule predicts, over
+       more than one pass of the line and across seven resets in mid-word,
+       one at each column 1 to 7. Each macro's write clock rises once per
+       word and never with the write enable low, the read clock never with
+       the read enable low, and no column clock rises in a cycle of the
+       write clock.
+     - Column gates opened one cycle late: ``macro 0 word 0 holds
+       e23b1a83c0f8f9e3, expected 8f492adca793a4cc``. Sample 7 taken from a
+       register: ``differs in 0000008000000000``. The write clock not gated:
+       ``1 write clocks at the edge, expected 0``. A word write also in the
+       cycle of sample 6: ``macro 0 column 6 clocked with the write port``.
+   * - ``mask_reset``
+     - Two ``mbf_part`` copies on the same inputs at LANES = 32 and 16. One
+       commits a dead-element mask, both are reset in mid-line and then run
+       the same loads without a mask entry. Before the reset the masked
+       copy's sums differ in every valid cycle. After it ``sum_valid`` and
+       ``sum_pair`` are equal in every cycle, ``sum_data`` in every valid
+       cycle, every element moves again and both masks read zero.
+     - The pending mask's gate without the reset in its enable: ``pending
+       mask of A is 800120400f0f0f0f after the reset``. The active mask's
+       gate without it: ``active masks of A's slices are 810800100000ffff
+       after the reset``.
+   * - ``macro_hold``
+     - Through ``mbf_rf64x64`` and ``mbf_ram256x128``, with ``scan_en`` low
+       and high: a word read, then 40 idle cycles of the read port while
+       other words and the read word itself are written and the address
+       moves. The read data hold the word read, and the next read returns
+       the new word.
+     - A register-file model that updates its read data on every read
+       clock: ``register file rdata 39b80d3c4c77d5bd in idle cycle 1 after
+       the read of word 26``. The same for the focus macro's model.
 
 The cross-check was seen to fail on a trace with one sample word replaced
 by an idle word (``MISMATCH in cycle 2000: expected sample 0xfb7e, trace has
@@ -330,6 +364,16 @@ idle``) and on a line that does not parse.
      - 2,326 (LANES = 32) and 1,160 (LANES = 16) valid sum pairs equal to
        the model. ``element_to_sum_cycles`` is 7 at LANES = 32 and 9 at
        LANES = 16.
+   * - ``write_buffer``
+     - 2,865,152 word comparisons at each of LANES = 32 and 16, 344 words
+       written with one write clock each, seven resets in mid-word.
+   * - ``mask_reset``
+     - 4,624 (LANES = 32) and 4,046 (LANES = 16) checks. ``sum_data`` of the
+       two copies differs in 1,125 cycles after the reset in which neither
+       ``sum_valid`` is high, since the sum registers have no reset, which
+       the interface allows.
+   * - ``macro_hold``
+     - 1,824 idle cycles held, 144 reads and 1,476 writes checked.
    * - cross-check, workload run of the tile testbench
      - ``MATCH 13639 words compared, 11911 sample words``.
    * - cross-check, other runs of the tile testbench

@@ -15,8 +15,9 @@ import mbf_model as model
 from simulation import CheckError, run
 
 UNIT = ROOT / "tests" / "unit"
-BUILD = ROOT / "build" / "unit_sim"
 SIMULATOR = {}
+BUILD = ROOT / "build" / "unit_sim"
+RTL = ROOT / "rtl"
 
 
 class Failure(Exception):
@@ -26,16 +27,16 @@ class Failure(Exception):
 def rtl_files(*folders):
     files = []
     for folder in folders:
-        found = sorted((ROOT / "rtl" / folder).glob("*.sv"))
+        found = sorted((RTL / folder).glob("*.sv"))
         if not found:
-            raise Failure(f"no RTL in rtl/{folder}")
+            raise Failure(f"no RTL in {RTL / folder}")
         files += found
     return files
 
 
 def cell_models():
     """Model of the clock-gate cell, unless rtl/models holds one."""
-    if any("module ICGx1_ASAP7_75t_R" in f.read_text() for f in (ROOT / "rtl" / "models").glob("*.sv")):
+    if any("module ICGx1_ASAP7_75t_R" in f.read_text() for f in (RTL / "models").glob("*.sv")):
         return []
     return [ROOT / "tb" / "ICGx1_ASAP7_75t_R.sv"]
 
@@ -89,7 +90,7 @@ def test_delay_engine():
         path.write_text("".join(f"{d} {r} {u}\n" for d, r, u in cases))
         lines = simulate(f"delay_engine_{lanes}", "delay_engine_tb",
                          [UNIT / "delay_engine_tb.sv", *rtl_files("common", "models"),
-                          ROOT / "rtl" / "part" / "mbf_delay_engine.sv"],
+                          RTL / "part" / "mbf_delay_engine.sv"],
                          {"LANES": lanes}, [f"+cases={path}"])
         loaded = {}
         steps = {}
@@ -308,6 +309,67 @@ def test_dead_element():
         print(f"  LANES {lanes}: {summary[0].split()[1]} checks passed")
 
 
+def summary_counts(name, lines, fields):
+    summary = next((line.split() for line in lines if line.startswith("CHECKS")), None)
+    if summary is None or len(summary) != 2 * fields + 1:
+        raise Failure(f"{name}: no summary line in the simulation log")
+    counts = dict(zip(summary[1::2], summary[2::2]))
+    if counts["ERRORS"] != "0":
+        raise Failure(f"{name}: {counts['ERRORS']} errors:\n" + "\n".join(lines[-12:]))
+    return counts
+
+
+# write buffers of the delay lines against the stored words
+
+def test_write_buffer():
+    for lanes in (32, 16):
+        name = f"write_buffer_{lanes}"
+        lines = simulate(name, "write_buffer_tb",
+                         [UNIT / "write_buffer_tb.sv", *rtl_files("part", "common", "models"),
+                          UNIT / "mbf_part_checks.sv"],
+                         {"LANES": lanes})
+        counts = summary_counts(name, lines, 6)
+        clocks = next((line.split()[1:] for line in lines if line.startswith("WCLK")), None)
+        words = int(counts["writes"])
+        if clocks is None or len(clocks) != 8 or any(int(count) != words for count in clocks):
+            raise Failure(f"{name}: write clocks of the macros {clocks} for {words} words")
+        if int(counts["columns"], 16) != 0xFE or int(counts["longest"]) <= 512 or int(counts["words"]) == 0:
+            raise Failure(f"{name}: too little checked: {counts}")
+        for line in lines:
+            if line.startswith("RESET"):
+                print(f"  LANES {lanes}: {line}")
+        print(f"  LANES {lanes}: {counts['words']} word comparisons, all equal to the samples, {words} words "
+              f"written with one write clock each, {counts['resets']} resets in mid-word, {counts['longest']} "
+              f"samples in the longest run")
+
+
+# dead-element mask through a reset, against a partition that never had one
+
+def test_mask_reset():
+    for lanes in (32, 16):
+        name = f"mask_reset_{lanes}"
+        lines = simulate(name, "mask_reset_tb",
+                         [UNIT / "mask_reset_tb.sv", *rtl_files("part", "common", "models"),
+                          UNIT / "mbf_part_checks.sv"],
+                         {"LANES": lanes})
+        counts = summary_counts(name, lines, 2)
+        for line in lines:
+            if line.split()[0] in ("BEFORE", "AFTER", "UNDEFINED"):
+                print(f"  LANES {lanes}: {line}")
+        print(f"  LANES {lanes}: {counts['compared']} checks passed")
+
+
+# macro outputs between reads, through the wrappers
+
+def test_macro_hold():
+    lines = simulate("macro_hold", "macro_hold_tb", [UNIT / "macro_hold_tb.sv", *rtl_files("common", "models")])
+    counts = summary_counts("macro_hold", lines, 4)
+    if int(counts["holds"]) == 0 or int(counts["reads"]) == 0:
+        raise Failure(f"macro_hold: too little checked: {counts}")
+    print(f"  {counts['holds']} idle cycles with rdata held, {counts['reads']} reads, "
+          f"{counts['writes']} writes between them")
+
+
 TESTS = {
     "model": test_model,
     "delay_engine": test_delay_engine,
@@ -315,6 +377,9 @@ TESTS = {
     "tile_forward": test_tile_forward,
     "partition": test_partition,
     "dead_element": test_dead_element,
+    "write_buffer": test_write_buffer,
+    "mask_reset": test_mask_reset,
+    "macro_hold": test_macro_hold,
 }
 
 
@@ -324,16 +389,22 @@ TESTS["delay_line"] = test_delay_line
 
 
 def main():
+    global RTL, BUILD
     parser = argparse.ArgumentParser(description="Unit tests of the model and of RTL blocks.")
     parser.add_argument("--only", nargs="+", choices=TESTS)
     parser.add_argument("--simulator", default="",
                         help="command line with {files}, {top}, {timescale}, {parameters} and {plusargs}")
     parser.add_argument("--parameter", default="", help="one parameter's option, with {name} and {value}")
     parser.add_argument("--timeout", type=float, default=600, help="seconds for each simulation")
+    parser.add_argument("--rtl", type=pathlib.Path, default=RTL,
+                        help="RTL folder with common, models, part and top, such as a changed copy")
+    parser.add_argument("--build", type=pathlib.Path, default=BUILD, help="folder for the simulations")
     arguments = parser.parse_args()
     if not arguments.simulator.strip() or not arguments.parameter.strip():
         parser.error("--simulator and --parameter are needed (make unit gives them from tools/checks.mk)")
     SIMULATOR.update(command=arguments.simulator, parameter=arguments.parameter, timeout=arguments.timeout)
+    RTL = arguments.rtl.resolve()
+    BUILD = arguments.build.resolve()
     BUILD.mkdir(parents=True, exist_ok=True)
     passed = failed = 0
     for name in arguments.only or TESTS:

@@ -22,10 +22,10 @@ module delay_line_tb;
     logic [3:0]   entry_group;
     logic [95:0]  entry;
     logic [14:0]  control;
+    logic [6:0]   column_load;
+    logic         word_write;
     logic         write_enable;
     logic [5:0]   write_address;
-    logic [63:0]  write_mask;
-    logic [63:0]  write_data;
     logic [8:0]   write_pointer;
     logic         full;
     logic         commit;
@@ -63,9 +63,9 @@ module delay_line_tb;
         .clk           (clk),
         .rst           (rst),
         .fe_phase      (fe_phase),
-        .write_enable  (write_enable),
+        .column_load   (column_load),
+        .word_write    (word_write),
         .write_address (write_address),
-        .write_mask    (write_mask),
         .pointer       (write_pointer),
         .full          (full)
     );
@@ -92,9 +92,7 @@ module delay_line_tb;
         .pair1         (pair1)
     );
 
-    for (genvar k = 0; k < 8; k++) begin : g_write
-        assign write_data[8 * k +: 8] = {8{fe_bits[k]}};
-    end
+    assign write_enable = (|column_load) || word_write;
 
     assign load = entry_valid && !entry_group[0];
     assign load_slot = entry_group[3:1];
@@ -105,10 +103,10 @@ module delay_line_tb;
         .clk           (clk),
         .rst           (rst),
         .scan_en       (1'b0),
-        .write_enable  (write_enable),
+        .column_load   (column_load),
+        .word_write    (word_write),
         .write_address (write_address),
-        .write_data    (write_data),
-        .write_mask    (write_mask),
+        .write_sample  (fe_bits),
         .load          (load),
         .load_slot     (load_slot),
         .load_delay    (entry[8:0]),
@@ -119,6 +117,7 @@ module delay_line_tb;
         .turn          (turn),
         .position      (position),
         .clear         (1'b1),
+        .mask          ('0),
         .leak          (4'd4),
         .step          (10'd64),
         .values        (values)

@@ -21,13 +21,13 @@ endmodule
 module mbf_delay_line_checks (
     input logic       clk,
     input logic       read_enable,
-    input logic       write_enable,
+    input logic       word_write,
     input logic [5:0] read_address,
     input logic [5:0] write_address
 );
 
     // the delay limits keep every read off the word being written
-    read_during_write: assert property (@(posedge clk) read_enable && write_enable |-> read_address != write_address)
+    read_during_write: assert property (@(posedge clk) read_enable && word_write |-> read_address != write_address)
         else $error("delay line read and write of word %0d in one cycle", read_address);
 
 endmodule
