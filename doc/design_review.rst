@@ -1,11 +1,12 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements, by working concrete
-cases through it: area and pins against the floorplan, timing budgets across
-levels and corners, the clock and power plans, and the design's own hazards.
-Each fault below comes with the case that shows it, its fix, and the test or
-run that covers it. Bench runs are named by their plusargs (``test=NAME``).
+The plan was reviewed twice against the requirements, and each later change
+of the architecture once, by working concrete cases through it: area and pins
+against the floorplan, timing budgets across levels and corners, the clock and
+power plans, and the design's own hazards. Each fault below comes with the
+case that shows it, its fix, and the test or run that covers it. Bench runs
+are named by their plusargs (``test=NAME``).
 
 First review
 ------------
@@ -205,3 +206,86 @@ Review of the power feed
        specification's macro power, fed along the straps: the top's share
        0.46% and 0.43% (run 12 layouts), and its failing case fed at the
        strap ends (``make test-flat-ir``).
+
+Review of release 1.1
+---------------------
+
+The power changes of release 1.1 (write buffers with whole-word writes, gated
+macro clocks and gated mask registers) were reviewed in the same way, against
+the requirements and the released design's documents and RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The first plan gated the front-end capture register and the write
+       buffer on one gate. Sample s is at ``fe_data`` in cycle T, held in
+       T + 1 and written in T + 1. A gate that opens in the write cycle loads
+       the capture register only at the end of T + 1, so bit 7 of word W
+       holds sample 8W + 6 and every sample lands one place late. On the
+       other phase the buffer stores sample s - 1 at pointer s. Every uplink
+       word of a line at delay 100 then misses.
+     - high
+     - The capture register keeps its timing and is not gated. Column j of
+       the buffer has a gate of its own and loads in the write cycle of
+       sample j, and sample 7 goes to the macro straight from the capture
+       register.
+     - The bench's twelve runs on the RTL and on the synthesized and final
+       netlists (sign-off's bench and gate-level simulation). Unit test
+       ``write_buffer``: the stored words against the samples at every
+       column.
+   * - P2
+     - The first plan gated each accumulator on its element's update cycle.
+       At LANES = 32 a skip at update n (cycle C + 2n) applies its bits in
+       C + 2n + 1 and C + 2n + 2, and the clear at a commit also falls
+       outside the update cycle. A gate that opens once per update period
+       drops the second bit, so a skip does not apply both steps.
+     - high
+     - The accumulators keep the gate of release 1.0.1, open on a clear or a
+       bit to apply, and the mask enters through the clear.
+     - Bench runs ``test=rates`` and ``test=delays``. The prefetch
+       k-induction check (``make prefetch-induction``) run again on the new
+       RTL.
+   * - P3
+     - The first plan loaded the mask registers only during a line load. A
+       type 3 entry that reaches the port in mid-line never enters the
+       pending mask. After a reset a committed mask survives, because a
+       gated register with a synchronous reset keeps its value while its
+       gate is closed.
+     - high
+     - The pending mask loads on reset or a type 3 entry at address 0, and
+       the active mask on reset or a commit. Every gated register with a
+       synchronous reset has the reset in its gate's enable.
+     - Bench runs ``test=mask`` and ``test=reset``. Unit test
+       ``mask_reset``: a reset with a committed mask, then the sums checked.
+   * - P4
+     - The first plan claimed 8 mW of standard-cell power per partition from
+       register gating, but release 1.0.1 already gates the accumulators,
+       delay engines, entry registers, prefetch slices, adder-tree stages and
+       CIC stages. The cells stay at about 11 mW, so a partition comes to
+       about 25 mW and the tile to about 115 mW (estimates).
+     - low
+     - The estimate is restated in the plan. No register gating is planned
+       beyond the write buffers and the active masks. Both targets still
+       hold, by 5 mW for the partition and 20 mW for the tile.
+     - The power estimates after placement and after the clock tree
+       (``make power-part-cts`` and the corresponding targets of both
+       levels) and the sign-off power figure, each by group (macros, clock,
+       registers, logic, leakage) against the plan's estimate.
+
+The same review checked these items and found them sound:
+
+* The delay limits of 32 and 480 samples. A word is complete in its macro in
+  the same cycle as before, and an old word is overwritten later.
+* A reset with a half-filled write buffer. Every word is written again before
+  a sum is valid.
+* The macros' read data, which now hold between reads. Nothing uses them
+  outside the cycle after a read.
+* The enable timing of the macro clock gates, a full-cycle path to each
+  gate's setup.

@@ -129,9 +129,11 @@ vector after reset, presented in cycle t0 + 2, is sample 0, and each later one
 increments the sample index by one. The element rate is therefore one sample
 every two cycles (531 MS/s).
 
-The input delay of ``fe_data`` is 425 ps. The partitions write each vector into
-their delay lines one cycle after it is presented. Vectors presented in other
-cycles are never read.
+The input delay of ``fe_data`` is 425 ps. The partitions take each vector
+into their delay lines one cycle after it is presented, in the sample's write
+cycle. Samples 0 to 6 of a macro word wait in a write buffer, and the whole
+word is written into its macro in the write cycle of its sample 7, together
+with that sample. Vectors presented in other cycles are never read.
 
 
 Downlink
@@ -307,19 +309,15 @@ the buffer holds an entry in cycle w' + 1 is dropped. Entries leave in packet
 order.
 
 A type 2 entry that reaches a partition's port in cycle t takes effect at the
-first commit C with C >= t + 2. In the frozen design (the layout before
-the dead-element mask change), type 3 entries are reserved and
-change nothing in the tile. With the dead-element mask change, a type 3 entry
-at address 0 writes the dead-element mask of its partition (see
-`Dead-element mask`_).
+first commit C with C >= t + 2. A type 3 entry at address 0 writes the
+dead-element mask of its partition (see `Dead-element mask`_).
 
 
 Dead-element mask
 ~~~~~~~~~~~~~~~~~
 
-This section holds for the design with the dead-element mask change. Probe
-manufacturing test marks elements whose transducer or front end is faulty, so
-that they add nothing to the image.
+Probe manufacturing test marks elements whose transducer or front end is
+faulty, so that they add nothing to the image.
 
 Each partition keeps a pending mask and an active mask of 64 bits, bit e for
 element e of the partition (``fe_data`` bit 64p + e of the tile). A set bit
@@ -476,8 +474,8 @@ Partition ports
      - south
      - The tile's ``fe_phase`` one cycle late, so low up to the partition's
        t0 + 2 and then toggling in every cycle. In a cycle with ``fe_phase``
-       high the partition writes the ``fe_data`` of the cycle before. The
-       partition relies on this pattern.
+       high the partition takes the ``fe_data`` of the cycle before into its
+       delay lines. The partition relies on this pattern.
    * - ``fe_data``
      - in
      - 64
@@ -518,7 +516,7 @@ Partition ports
      - out
      - 1
      - south
-     - q.
+     - The pair number q.
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
      - 1, 4, 4
@@ -539,9 +537,8 @@ Partition ports
    * - 2
      - Control word in ``prm_data[15:0]``.
    * - 3
-     - Frozen design: reserved, ignored. With the dead-element mask change:
-       the dead-element mask in ``prm_data[63:0]`` at ``prm_addr`` = 0, other
-       addresses reserved and ignored (`Dead-element mask`_).
+     - The dead-element mask in ``prm_data[63:0]`` at ``prm_addr`` = 0. Other
+       addresses are reserved and ignored (`Dead-element mask`_).
 
 A load is sixteen entries in consecutive cycles, groups 0 to 15 in order, with
 type 1 for group 15. The top never sends any other sequence, and a partition
@@ -557,7 +554,9 @@ At LANES = 32, sum n of subarrays 0 and 1 leaves the partition with
 ``sum_pair`` = 0 in cycle C + 2n + 6, and sum n of subarrays 2 and 3 with
 ``sum_pair`` = 1 in cycle C + 2n + 7. At LANES = 16 the pairs leave in cycles
 C + 4n + 8 and C + 4n + 9. ``sum_valid`` is high exactly in the cycles of valid
-sums. In other cycles ``sum_pair`` is low and ``sum_data`` is undefined.
+sums. In other cycles ``sum_data`` is undefined and ``sum_pair`` is low,
+except in the first cycle of a reset, in which ``sum_pair`` still shows the
+pair of the cycle before. ``sum_pair`` is meaningful only with ``sum_valid``.
 The path from an element's sample leaving its prefetch slice to the sum at the
 port is at most 7 cycles at LANES = 32 and 9 at LANES = 16, within the
 limit of 10.
@@ -628,7 +627,8 @@ Requests that meet
      - The second packet is dropped.
    * - Delay-line read and write of one word
      - Never in one cycle within the delay limits. The macro model returns
-       the old word if it happens.
+       the old word if it happens. Between reads the macro and its model hold
+       the last word read.
    * - Packet during reset
      - Ignored. Symbols count from t0.
    * - Packet in the first cycle after reset (t0)

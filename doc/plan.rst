@@ -71,7 +71,13 @@ The planned size of the partition is therefore the measured one, not the
 estimate of 26,000 cells: 29,228 cells synthesized (run 1) and 32,780 placed
 without taps (run 7), 26% over the estimate. The excess is per-element state,
 which the function needs at any LANES, and the placement adds clock-tree,
-hold and repair buffers to it.
+hold and repair buffers to it. In release 1.0.1 the dead-element mask was
+added as an ECO of 386 cells, which gave 33,151 placed cells without taps
+(run 17). Release 1.1 has the mask in the RTL and adds 524 cells for the
+write buffers and clock gates (see `Power`_), so a partition of about 33,700
+placed cells without taps is expected. The new cells take about 180 um2
+(448 scan flops of 0.36 um2 and 76 clock gates of 0.26 um2), which is 1.6% of
+the core area, and the outline stays as it is.
 
 
 Partition
@@ -86,11 +92,23 @@ Delay lines
 ~~~~~~~~~~~
 
 A ``fakeregfile_64x64`` holds 4,096 bits, which is eight elements by 512
-samples. Bit 8k + j of word w is sample 8w + j of the macro's slot k. The write
-pointer wp counts samples modulo 512. In every write cycle each macro takes
-one write at word wp / 8 with a mask that selects bit wp mod 8 of each slot, so
-the eight elements' bits of one sample are written together. A delay line of
-512 samples covers 964 ns of delay.
+samples. Bit 8k + j of word w is sample 8w + j of the macro's slot k. A delay
+line of 512 samples covers 964 ns of delay.
+
+The front-end capture register takes ``fe_data`` in every cycle. The write
+pointer wp counts samples modulo 512 and advances in every write cycle, which
+is the cycle after the front end presents a sample. Each macro has a write
+buffer of seven 8-bit columns, one bit per slot. In the write cycle of a
+sample with wp mod 8 = j below 7, column j takes the sample's eight bits from
+the capture register, behind a clock gate of its own. In the write cycle of
+sample 7 the macro writes word wp / 8 once, whole and unmasked, from columns
+0 to 6 and that sample, which comes straight from the capture register. A
+word therefore reaches the macro in the same cycle as its last bit did with
+the masked writes of release 1.0.1, and the write port is used once in 16
+cycles.
+
+The capture register is not gated. A register loaded only in the write cycle
+would hold each sample one cycle too late for its column.
 
 Reads use the other port. Each macro does at most one 64-bit read per cycle,
 and gives it to its eight slots in a fixed rotation, so each element has a read
@@ -98,38 +116,51 @@ opportunity every eight cycles. An element keeps two 8-bit slices, the word
 that holds its read pointer and the next one. When it moves past the end of a
 slice, that slice is refilled with the word after the newest one at the
 element's next opportunity. The read data arrive in the cycle after the read
-and are captured at the end of it.
+and are captured at the end of it. The read clock is gated, so the macro's
+read data hold the last word read until the next read. Nothing uses them
+outside the cycle after a read, and the macro model holds them as the macro
+does.
 
 At the rate limit of 0.25 an element consumes at most five samples in eight
 cycles at LANES = 32 (four updates, at most one skip). Between leaving a slice
 and the refill there are at most eight cycles of waiting and two of read, in
 which the element consumes at most seven samples, while the slice it works in
 holds at least seven. The prefetch therefore never runs dry. A checker in the
-RTL asserts this in every simulation.
+RTL asserts this in every simulation. The write buffer does not touch the read
+side, so this margin is the same as in release 1.0.1.
 
 Delay limits
 ~~~~~~~~~~~~
 
 The delay d of an element is the distance in samples from the sample that the
 front end presents to the one that the element reads. It is held between 32 and
-480 samples, for these reasons:
+480 samples. Both limits count from the cycle in which a word is complete in
+its macro, the write cycle of its sample 7, which the write buffer leaves
+where the masked writes had it.
 
 * Minimum. The word after the current one is read as early as the cycle after
-  the element enters the current word, and must be fully written by then. With
+  the element enters the current word, and must be complete by then. With
   d samples of delay the newest written sample is about d - 1 samples ahead of
   the read pointer, and the next word ends at most 15 samples ahead, so d must
   exceed 16. During a line load the start words are read up to 19 cycles
   (ten samples) before the commit, against the origin of the new line, which
   requires d of at least 26. The limit of 32 adds a margin of six samples.
+  Bits 0 to 6 of a word no longer reach the macro ahead of bit 7. No read
+  used them early, because this limit already keeps every read on complete
+  words.
 * Maximum. A word must be read before the write pointer comes round to it
   again, 512 samples later. The next word is read within ten cycles (five
   samples) of entering the current one, so d + 8 + 5 must stay below 512.
   During a load the start words are read up to ten samples before the origin,
-  which allows d up to 500. The limit of 480 adds a margin of 20 samples.
+  which allows d up to 500. The limit of 480 adds a margin of 20 samples. A
+  whole-word write replaces word w only in the write cycle of sample
+  8w + 519, seven samples after the masked writes replaced its bit 0, so these
+  bounds now hold with seven samples to spare.
 
 Within these limits a read and the write of one word never fall in one cycle,
 because the words that an element reads are at least two words behind the
-write.
+word under the write pointer, and that word is written only in the write
+cycle of its sample 7.
 
 Delay engine
 ~~~~~~~~~~~~
@@ -148,7 +179,9 @@ Each element has its own 14-bit accumulator and one step datapath, which
 applies one consumed bit per cycle with its leak, up by the step for a one and
 down for a zero, and saturates to 14 bits. An update that consumes k bits
 applies them in the k cycles after it. A repeat applies none and holds the
-output, so the decoder stays in step with the modulator.
+output, so the decoder stays in step with the modulator. The accumulator's
+clock gate opens in every cycle with a clear or a bit to apply, never once
+per update, because a skip applies its two bits in consecutive cycles.
 
 The plan first shared one lane between two elements (LANES = 32), applying a
 skip's two bits in one cycle. Two chained leak, add and saturate steps take
@@ -156,6 +189,23 @@ about 30 gate levels, and three at LANES = 16 about 45, against about 25 in a
 941 ps stage. Sharing a single-step datapath between two elements would need
 two steps per cycle, so each element keeps its own. The 64 datapaths equal
 the 32 two-step lanes of the plan in logic, and the latency is unchanged.
+
+Dead-element mask
+~~~~~~~~~~~~~~~~~
+
+The parameter receiver holds the pending mask of 64 bits, which a type 3
+entry at address 0 replaces. Each slice holds the active mask of its 16
+elements and copies it from the pending mask at every commit. A set bit
+clears the element's accumulator in every cycle of the line, so the element
+adds zero to its subarray sum while its delay engine and delay line run as
+usual. The rules at the ports are given in the interface specification
+(section Dead-element mask).
+
+Both masks are gated registers with a synchronous reset. A gated register
+keeps its value while its gate is closed, reset or not, so the reset is part
+of each gate's enable. The pending mask loads on reset or a type 3 entry at
+address 0, and the active mask on reset or a commit. No other gated register
+in the design has a reset.
 
 Latency from delay line to sum port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -247,6 +297,11 @@ as unknown in four-state simulation. Each partition holds its accumulators
 clear and its sums invalid until 512 samples have been written after reset.
 No unknown value then reaches a sum, and the tile's outputs are known from the
 first valid sample on.
+
+The write buffers are not reset either, and a reset can leave one half
+filled. The write pointer restarts at sample 0, so every column is loaded in
+its own write cycle before the first word write uses it, and every word is
+written again before a sum is valid.
 
 
 Top level
@@ -399,17 +454,25 @@ Clocking and reset
 registers, the three focus macros and the ``clk`` pin of each partition, where
 the partition's own tree takes over. The top's tree is balanced against the
 insertion delay that the partition's timing view gives, so that registers on
-both sides of a partition port see the same mean arrival. The macros' clock
-pins are taken off the macro tree while it is built, and then hung on the
-register tree. A delay-line macro is clocked with the registers beside it. A
-focus macro needs 50 ps of hold on each of its 414 inputs at every corner, so
-its clock is taken from higher up the tree until it leads the registers beside
-it by 25 ps, which its address inputs' setup slack pays for.
+both sides of a partition port see the same mean arrival.
+
+Every macro clock pin is driven by a clock gate in the macro's wrapper. A
+delay-line macro has one gate on ``rclk``, enabled by its read enable, and one
+on ``wclk``, enabled by its write enable. A focus macro has one on ``clk``,
+enabled by its chip enable. The gates stand beside the macro's clock pins, and
+the trees are built with every gate in place and the port registers' clock
+arrival within the partition's port budgets. A delay-line macro is clocked
+with the registers beside it. A focus macro needs 50 ps of hold on each of its
+414 inputs at every corner, so its gate takes its clock from higher up the
+tree until the macro's clock pin leads the registers beside it by 25 ps, which
+its address inputs' setup slack pays for.
 
 Every clock gate is an ICG cell behind one wrapper, with its test enable on
-``scan_en``. No register has an asynchronous reset. ``rst_n`` is registered at
-the pin, and a second register in the band under each partition drives the
-partition's ``rst_n``, which the partition registers once more. The depth is
+``scan_en``, so every gate is open in scan shift. A gate's enable is timed as
+a full-cycle path to the gate's setup. No register has an asynchronous reset.
+``rst_n`` is registered at the pin, and a second register in the band under
+each partition drives the partition's ``rst_n``, which the partition
+registers once more. The depth is
 the same for all four partitions, so a line start in the first cycle after
 reset reaches the partitions in their first cycle out of reset.
 
@@ -427,6 +490,174 @@ holds about twice as many flops per chain as the top. Shift runs at 100 MHz.
 
 Power
 -----
+
+The power targets are 30 mW for the partition and 135 mW for the tile, on the
+testbench's workload run (``test=workload``, 12,043 cycles) over its whole
+length at TT. Only typical Liberty exists for the macros, so every power
+figure in this section is an estimate, the sign-off results included.
+
+Macro energy
+~~~~~~~~~~~~
+
+.. list-table:: Liberty figures of the macros (typical, 0.7 V)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``fakeregfile_64x64``
+     - ``fakeram_256x128``
+   * - Clock pin, each rising edge
+     - 1.345 pJ on ``rclk`` and on ``wclk``
+     - 1.345 pJ on ``clk``
+   * - Clock pin, each falling edge
+     - 1.345 pJ on ``rclk`` and on ``wclk``
+     - 1.345 pJ on ``clk``
+   * - Any other input pin, each transition
+     - 0.013 pJ
+     - 0.013 pJ
+   * - Leakage
+     - 128.9 uW
+     - 128.9 uW
+
+The clock energy does not depend on the enables. A clock pin that toggles in
+every cycle therefore costs 2.69 pJ x 1.0625 GHz = 2.86 mW, whether the port
+is used or not. In release 1.0.1 both clock pins of every delay-line macro ran
+in every cycle, which gives 5.85 mW a macro with its leakage. Sign-off
+measured 46.9 mW for the eight macros of a partition (run 11), 5.86 mW each,
+so the other pins add about 0.02 mW a macro.
+
+Clock gating
+~~~~~~~~~~~~
+
+Release 1.1 clocks each macro port only in the cycles that use it (see
+`Clocking and reset`_). A delay-line macro is read once per element for every
+eight samples that the element consumes, which is eight reads in 16 cycles
+while a line runs, and twice per element at each line load. It is written
+once in 16 cycles (see `Delay lines`_). A focus macro is clocked only for the
+16 reads of a line-start burst and for table writes.
+
+.. list-table:: Cells added in release 1.1
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Cells
+     - Per partition
+     - Top
+   * - Write-buffer flops (8 macros x 7 columns x 8 bits)
+     - 448
+     -
+   * - Column clock gates (8 macros x 7 columns)
+     - 56
+     -
+   * - Macro clock gates
+     - 16
+     - 3
+   * - Active-mask clock gates, one per slice
+     - 4
+     -
+   * - Total
+     - 524
+     - 3
+
+A buffer has no flops for column 7, because the last sample of a word comes
+straight from the capture register.
+
+Estimate
+~~~~~~~~
+
+.. list-table:: Power of one macro on the workload
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Release 1.0.1
+     - Release 1.1, estimate
+   * - Delay-line ``rclk``
+     - every cycle, 2.86 mW
+     - 8 cycles in 16, 1.43 mW
+   * - Delay-line ``rclk``, line-load refills
+     - in the above
+     - 64 reads in the run, 0.02 mW
+   * - Delay-line ``wclk``
+     - every cycle, 2.86 mW
+     - 1 cycle in 16, 0.18 mW
+   * - Delay-line leakage
+     - 0.13 mW
+     - 0.13 mW
+   * - Delay-line macro
+     - 5.86 mW (sign-off)
+     - 1.76 mW
+   * - Focus-macro ``clk``
+     - every cycle, 2.86 mW
+     - 128 of 12,043 cycles (64 burst reads, 64 table writes), 0.03 mW
+   * - Focus-macro leakage
+     - 0.13 mW
+     - 0.13 mW
+   * - Focus macro
+     - 2.99 mW
+     - 0.16 mW
+
+The ``rclk`` row takes the read rate of a running line for the whole run.
+The workload writes the tables of its first two lines before any line runs,
+in about 1,600 of its 12,043 cycles, and makes no rotation read then, so the
+figure after layout can come out up to 0.2 mW lower a macro. The other pins
+are left out. They added about 0.02 mW a macro in release 1.0.1 and add less
+now, since the mask pins are tied and most data pins change once in 16
+cycles.
+
+Release 1.0.1 already gates the accumulators, the delay engines' state and
+parameters, the entry registers, the prefetch slices, the adder-tree stages,
+the CIC stages and the top's packet registers. The standard cells therefore
+stay at about 11 mW a partition, with the write buffers, whose flops are
+clocked one cycle in 16, and the new gates included. Sign-off adds 3.0 mW to
+each focus macro's own figure for IR drop.
+
+.. list-table:: Power on the workload
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Item
+     - Release 1.0.1, sign-off
+     - Release 1.1, estimate
+     - Target
+   * - Eight delay-line macros
+     - 46.9 mW
+     - 14.1 mW
+     -
+   * - Standard cells of a partition
+     - 10.7 mW
+     - about 11 mW
+     -
+   * - Partition
+     - 57.6 mW
+     - about 25 mW
+     - 30 mW
+   * - Four partitions
+     - 230.4 mW
+     - about 100 mW
+     -
+   * - Three focus macros, with 3.0 mW each for IR drop
+     - 18.0 mW
+     - 9.5 mW
+     -
+   * - Standard cells of the top
+     - about 5.3 mW
+     - about 5.5 mW
+     -
+   * - Tile
+     - 253.7 mW
+     - about 115 mW
+     - 135 mW
+
+The release 1.0.1 figures for the partition and the tile are sign-off's for
+the frozen levels (runs 11 and 12). With the dead-element mask ECO, sign-off
+gave 57.7 and 254.2 mW (run 17). The focus macros' figure of release 1.0.1 is
+taken from the Liberty as above, and the top's standard cells are the rest of
+the tile's figure. The estimate stays 5 mW (17%) under the partition's target
+and 20 mW (15%) under the tile's.
+
+Static IR drop
+~~~~~~~~~~~~~~
 
 The static IR-drop limit of 3% per rail is shared as 2% inside the partition
 and 1% in the top, since the drops of the two levels add. Each
@@ -451,6 +682,12 @@ tile's M7 straps land, 0.544 um wide, 15 on each of the 14 straps of a net
 times that pitch, so that the tile's M7 straps land on the same pieces of all
 four copies, and the tile's grid stage fails if any piece lacks a strap of its
 net. The partition's own analysis is fed at these pieces alone, and the
-tile's spreads each partition's current over all 840 landings. The tile's drop is analysed flat, with every partition copy's
-cells in place at the power of the partition's own sign-off run, and the top's
-share is the drop beyond that of the partition fed at its pins alone.
+tile's spreads each partition's current over all 840 landings. The tile's
+drop is analysed flat, with every partition copy's cells in place at the
+power of the partition's own sign-off run, and the top's share is the drop
+beyond that of the partition fed at its pins alone.
+
+IR drop falls with the power. The sign-off command takes each delay-line macro
+at its own Liberty figure, about 1.76 mW in release 1.1, which stays above
+the specification's 1.2 mW. The flat check keeps the specification's 1.2 and
+3.0 mW.
