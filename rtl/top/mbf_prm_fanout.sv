@@ -34,6 +34,8 @@ module mbf_prm_fanout (
         prm_valid <= rst_n_q & load;
     end
 
+    // The 96 data registers lie along the partition's south edge, so each
+    // slice's 24-bit field has a gate of its own and a short clock branch.
     mbf_clock_gate u_clock_gate (
         .clk     (clk),
         .enable  (load),
@@ -45,11 +47,28 @@ module mbf_prm_fanout (
         if (burst_valid) begin
             prm_type <= {1'b0, burst_group == 4'd15};
             prm_addr <= burst_group;
-            prm_data <= table_field;
         end else begin
             prm_type <= {1'b1, entry_forward};
             prm_addr <= entry_address;
-            prm_data <= entry_data;
+        end
+    end
+
+    for (genvar field = 0; field < 4; field++) begin : g_field
+        logic field_clk;
+
+        mbf_clock_gate u_clock_gate (
+            .clk     (clk),
+            .enable  (load),
+            .scan_en (scan_en),
+            .gclk    (field_clk)
+        );
+
+        always_ff @(posedge field_clk) begin
+            if (burst_valid) begin
+                prm_data[24 * field +: 24] <= table_field[24 * field +: 24];
+            end else begin
+                prm_data[24 * field +: 24] <= entry_data[24 * field +: 24];
+            end
         end
     end
 
