@@ -12,7 +12,8 @@ set registers {}
 foreach pin [all_registers -clock_pins -edge_triggered] {
     set cell [get_cells -of_objects $pin]
     set master [get_property $cell ref_name]
-    if {[get_property $cell is_macro] || [string match ICG* $master]} continue
+    set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+    if {[[$inst getMaster] isBlock] || [string match ICG* $master]} continue
     dict set registers [get_full_name $cell] $pin
 }
 

@@ -43,6 +43,13 @@ set ::clock_tree_built 1
 read_sdc constraints/$design.$mode.sdc
 set_propagated_clock [all_clocks]
 
+# The partition's own hold exception, on each copy: no write-buffer
+# column changes at an edge that writes its macro.
+foreach partition $partitions {
+    set_false_path -hold -from [get_cells $partition/g_slice*.u_write_buffer.g_column*] \
+        -to [get_pins $partition/g_slice*.u_macro.u_regfile/wdata_in*]
+}
+
 set metrics [open $out.metrics w]
 foreach corner $corners {
     foreach {side check} {max setup min hold} {

@@ -12,6 +12,180 @@ if {$global_slack < $route_setup_floor} {
 
 detailed_route -output_drc $::env(OUTPUT).drc.rpt -droute_end_iter 64 -verbose 1
 
+# The tree stage judged the clock on estimated wires.
+extract_parasitics -ext_model_file $rc_rules -for_timing
+
+# The partitions' clock pins are balanced once more on extracted wires,
+# since the tree stage judged them on estimated ones. The buffers in front
+# of an early pin take slower thresholds of the same footprint, one at a
+# time, so the routing stays as it is.
+proc slow_clock_arrival {pin} {
+    with_output_to_variable text {report_arrival -scene SS -digits 3 $pin}
+    if {![regexp {\(clk \^\) r [-\d.]+:([-\d.]+)} $text -> late]} {
+        error "no clock arrival at $pin"
+    }
+    return $late
+}
+proc other_threshold {name step} {
+    set order {_R _L _SL}
+    foreach suffix $order {
+        if {[string match *$suffix $name]} {
+            set next [expr {[lsearch $order $suffix] + ($step eq "faster" ? 1 : -1)}]
+            if {$next < 0 || $next >= [llength $order]} {
+                return ""
+            }
+            return [string range $name 0 end-[string length $suffix]][lindex $order $next]
+        }
+    }
+    return ""
+}
+set block_clock_pins {}
+foreach inst [$block getInsts] {
+    if {[info exists partition_master] && [[$inst getMaster] getName] eq $partition_master} {
+        lappend block_clock_pins [$inst getName]/clk
+    }
+}
+if {[llength $block_clock_pins]} {
+    set latest [tcl::mathfunc::max {*}[lmap pin $block_clock_pins { slow_clock_arrival $pin }]]
+    foreach pin $block_clock_pins {
+        set buffers {}
+        set net [[[$block findInst [lindex [split $pin /] 0]] findITerm clk] getNet]
+        while {1} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq "" || ![string match clkblock_buf* [$driver getName]]} break
+            lappend buffers $driver
+            set net [[$driver findITerm A] getNet]
+        }
+        set swaps 0
+        foreach buffer $buffers {
+            while {$latest - [slow_clock_arrival $pin] > $block_trim_tolerance} {
+                set master [other_threshold [[$buffer getMaster] getName] slower]
+                if {$master eq ""} break
+                set before [$buffer getMaster]
+                $buffer swapMaster [[ord::get_db] findMaster $master]
+                if {[slow_clock_arrival $pin] > $latest + $block_trim_tolerance} {
+                    $buffer swapMaster $before
+                    break
+                }
+                incr swaps
+            }
+        }
+        puts "clock trim: $pin at [format %.1f [slow_clock_arrival $pin]] ps of [format %.1f $latest] ps,\
+            $swaps threshold swaps on [llength $buffers] buffers"
+    }
+}
+
+
+# The top's registers are trimmed the same way. The tree builder balances
+# its gated branches only coarsely, so a gate whose registers are late
+# takes a faster threshold, and a register leaf whose registers are early a
+# slower one.
+proc sink_mean {net} {
+    set times {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"
+            && ![[[$iterm getInst] getMaster] isBlock]} {
+            lappend times [slow_clock_arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    if {![llength $times]} {
+        return ""
+    }
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+proc gate_mean {gate} {
+    set times {}
+    set pending [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set mean [sink_mean $net]
+        if {$mean ne ""} {
+            lappend times $mean
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                lappend pending [[[$iterm getInst] findITerm Y] getNet]
+            }
+        }
+    }
+    if {![llength $times]} {
+        return ""
+    }
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+proc trim_instance {inst step measure low high} {
+    set swaps 0
+    while {1} {
+        set before_time [$measure $inst]
+        if {$step eq "faster" ? $before_time <= $high : $before_time >= $low} break
+        set master [other_threshold [[$inst getMaster] getName] $step]
+        if {$master eq ""} break
+        set before [$inst getMaster]
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        set after [$measure $inst]
+        if {$step eq "faster" ? $after < $low : $after > $high} {
+            $inst swapMaster $before
+            break
+        }
+        incr swaps
+    }
+    return $swaps
+}
+proc leaf_mean {leaf} {
+    return [sink_mean [[$leaf findITerm Y] getNet]]
+}
+
+# a leaf whose every load is a register clock pin
+proc register_leaf {leaf} {
+    set net [[$leaf findITerm Y] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+            return 0
+        }
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+            return 0
+        }
+    }
+    return 1
+}
+if {[info exists clock_trim_registers] && $clock_trim_registers} {
+    set gates {}
+    set leaves {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set mean [gate_mean $inst]
+            if {$mean ne ""} {
+                lappend gates $inst
+            }
+        } elseif {[string match clkbuf* [$inst getName]] && [register_leaf $inst] && [leaf_mean $inst] ne ""} {
+            lappend leaves $inst
+        }
+    }
+    set all [lmap leaf $leaves { leaf_mean $leaf }]
+    set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+    set low [expr {$mean - $clock_trim_tolerance}]
+    set high [expr {$mean + $clock_trim_tolerance}]
+    set gate_swaps 0
+    foreach gate $gates {
+        incr gate_swaps [trim_instance $gate faster gate_mean $low $high]
+    }
+    set leaf_swaps 0
+    foreach leaf $leaves {
+        incr leaf_swaps [trim_instance $leaf slower leaf_mean $low $high]
+    }
+    puts "clock trim: registers around [format %.1f $mean] ps, $gate_swaps gate and $leaf_swaps leaf threshold swaps"
+}
+
 # timing and hold on extracted wires
 repair_routed $setup_margin $hold_margin $rc_rules $::env(OUTPUT).drc.rpt
 
@@ -32,6 +206,7 @@ set faults [wiring_faults]
 puts "wiring faults: $faults"
 
 extract_parasitics -ext_model_file $rc_rules -for_timing
+
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min

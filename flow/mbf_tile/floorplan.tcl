@@ -155,7 +155,7 @@ place_pins -hor_layers $side_pin_layer -ver_layers $pin_layer
 # them, and a buffer moves sideways only when every row there is taken.
 # Repair leaves these buffers and their nets alone, since a repair buffer
 # would land in the band, 80 um away.
-set pin_buffer [[ord::get_db] findMaster $port_buffer]
+set pin_buffer [[ord::get_db] findMaster $fe_pin_buffer]
 set strip_bottom [expr {[[[dict get $partitions 0] getBBox] yMax] + $keepout}]
 set strip_rows {}
 foreach row [$block getRows] {

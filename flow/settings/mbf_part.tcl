@@ -61,7 +61,12 @@ set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 set clock_leaf_buffer BUFx4f_ASAP7_75t_SL
 set clock_memory_buffer BUFx12f_ASAP7_75t_SL
 set clock_max_slew 45
+set clock_tap_distance 30
 set clock_max_skew 25
+# Each macro pin sits behind its gate and a buffer, one cell more than a
+# register leaf. The gate moves up the tree until the pin is clocked no
+# later than the registers beside it.
+set memory_clock_lead 0
 set hold_margin 6
 
 # routing

@@ -30,6 +30,9 @@ set partition_grid 0.192
 # rows between the partitions and the north edge for the front-end pin
 # buffers, eight rows once the partitions' keep-out is taken off
 set pin_buffer_strip 3.24
+# The front-end pin buffers are the top's whole share of the fe_data
+# budget, so they are the fast threshold.
+set fe_pin_buffer BUFx4f_ASAP7_75t_SL
 set focus_master fakeram_256x128
 set focus_index {u_ram(\d+)}
 set focus_orientations {R0 R0 MY}
@@ -80,6 +83,7 @@ set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 set clock_leaf_buffer BUFx4f_ASAP7_75t_SL
 set clock_memory_buffer BUFx12f_ASAP7_75t_SL
 set clock_max_slew 45
+set clock_tap_distance 30
 # The builder keeps back about 43 ps of the skew limit for what legalizing
 # and routing add. Under a limit of 25 ps it had no room left to balance
 # the tree, and hold repair paid for the skew: 51 ps is the limit that its
@@ -89,6 +93,11 @@ set memory_clock_lead 25
 # A clock buffer adds about 15 ps here, so a partition pin gets one only
 # when it is more than half of that early.
 set block_clock_tolerance 8
+# On extracted wires a pin is trimmed to within this of the latest.
+set block_trim_tolerance 3
+# Register leaves and gated branches are trimmed toward the mean arrival.
+set clock_trim_registers 1
+set clock_trim_tolerance 8
 set hold_margin 2
 
 # routing
