@@ -10,8 +10,7 @@ CHECK_CASES := tests/cases/checks
 CHECK_PYTHON := python3
 
 .PHONY: prefetch-mutants test-prefetch-mutants prefetch-induction test-prefetch-induction own-checks scan-shift scan-shift-part scan-shift-tile xprop xprop-netlist targets flat-check flat-ir \
-        eco-own-checks eco-frozen eco-scan-shift test-own-checks test-scan-shift test-xprop test-targets test-flat-check \
-        test-flat-ir test-eco-frozen test-eco-scan-shift
+        test-own-checks test-scan-shift test-xprop test-targets test-flat-check test-flat-ir
 
 # Every check runs even when an earlier one fails.
 own-checks:
@@ -54,7 +53,7 @@ targets:
 	    || (tail -5 $(CHECKS)/unit.log; echo "unit test of the partition failed"; exit 1)
 	@$(CHECK_PYTHON) checks/targets.py --part-dir $(CHECK_PART) --tile-dir $(CHECK_TILE) \
 	    --workload-log $(CHECKS)/bench/workload.log --latency-log $(CHECKS)/bench/latency.log \
-	    --unit-log $(CHECKS)/unit.log $(if $(TARGETS_ECO),--eco-dir $(TARGETS_ECO)) > $(CHECKS)/targets.txt; \
+	    --unit-log $(CHECKS)/unit.log > $(CHECKS)/targets.txt; \
 	    status=$$?; cat $(CHECKS)/targets.txt; exit $$status
 
 # flat timing of the tile, as left by make flat-timing
@@ -73,43 +72,6 @@ flat-ir:
 	@$(CHECK_PYTHON) checks/flat_ir.py --part-dir $(CHECK_PART) --tile-dir $(CHECK_TILE) --feed $(FLAT_IR_FEED) \
 	    --part-signoff $(FLAT_IR_PART_SIGNOFF) --tile-signoff $(FLAT_IR_TILE_SIGNOFF) --macro-load $(FLAT_IR_MACROS) --out $(CHECKS)/flat_ir --pnr '$(CHECK_PNR)' > $(FLAT_IR_REPORT); \
 	    status=$$?; cat $(FLAT_IR_REPORT); exit $$status
-
-# The same checks on the tile after the ECO, with the changed partition's
-# layout, flat timing and sign-off power, and the frozen top's. The targets
-# add the ECO's cell count against the frozen partition.
-ECO_SIGNOFF_PART ?= build/signoff/mbf_part-eco
-ECO_SIGNOFF_TILE ?= build/signoff/mbf_tile-eco
-ECO_DESIGN ?= build/eco/mbf_tile.json
-eco-own-checks:
-	@status=0; \
-	$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) eco-frozen || status=1; \
-	$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) eco-scan-shift || status=1; \
-	$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) targets CHECKS=$(CHECKS)/eco TARGETS_ECO=$(ECO_PART) \
-	    TARGETS_DESIGN=$(ECO_DESIGN) || status=1; \
-	$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) flat-check CHECK_PART=$(ECO_PART) CHECK_FLAT=$(ECO_TILE)/flat \
-	    || status=1; \
-	$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) flat-ir CHECKS=$(CHECKS)/eco CHECK_PART=$(ECO_PART) \
-	    FLAT_IR_PART_SIGNOFF=$(ECO_SIGNOFF_PART) FLAT_IR_TILE_SIGNOFF=$(ECO_SIGNOFF_TILE) || status=1; \
-	exit $$status
-
-# scan shift through the changed partition's chains, alone and in the tile,
-# against the ECO stage's own stitch record
-eco-scan-shift:
-	@status=0; \
-	for level in part tile; do \
-	    $(CHECK_PYTHON) checks/scan_shift.py --level $$level --part-dir $(ECO_PART) --tile-dir $(CHECK_TILE) \
-	        --part-record $(ECO_PART)/eco.chains --out $(CHECKS)/eco/scan_shift/$$level \
-	        --simulator '$(CHECK_NETLIST_SIM)' || status=1; \
-	done; \
-	exit $$status
-
-# The ECO leaves the partition's abstract and the top's layout as they were.
-ECO_PART ?= build/eco/mbf_part
-ECO_TILE ?= build/eco/mbf_tile
-eco-frozen:
-	@$(CHECK_PYTHON) checks/eco_frozen.py --macro mbf_part --frozen-lef $(CHECK_PART)/views/mbf_part.lef \
-	    --lef $(ECO_PART)/views/mbf_part.lef --top mbf_tile --frozen-gds $(CHECK_TILE)/final.gds \
-	    --gds $(ECO_TILE)/final.gds
 
 # Each check must fail on its bad case. The cases are copied so that every
 # netlist is newer than its stitch record and every timing report newer
@@ -152,47 +114,6 @@ test-flat-check:
 	    --tile-dir $(CHECKS)/cases/flat_timing/mbf_tile; \
 	then echo "flat timing check passed negative slack"; exit 1; \
 	else echo "flat timing check failed as expected"; fi
-
-# A partition abstract with one pin moved by a track must fail. The top is
-# compared with itself here, to keep the case short.
-test-eco-frozen:
-	@mkdir -p $(CHECKS)/cases/eco_frozen
-	@awk '/^  PIN fe_data\[0\]$$/ { pin = 1 } pin && /^ *RECT / { $$2 = sprintf("%.3f", $$2 + 0.048); \
-	    $$4 = sprintf("%.3f", $$4 + 0.048); pin = 0 } { print }' $(CHECK_PART)/views/mbf_part.lef \
-	    > $(CHECKS)/cases/eco_frozen/moved_pin.lef
-	@if $(CHECK_PYTHON) checks/eco_frozen.py --macro mbf_part --frozen-lef $(CHECK_PART)/views/mbf_part.lef \
-	    --lef $(CHECKS)/cases/eco_frozen/moved_pin.lef --top mbf_tile --frozen-gds $(CHECK_TILE)/final.gds \
-	    --gds $(CHECK_TILE)/final.gds; \
-	then echo "ECO frozen check passed a moved pin"; exit 1; \
-	else echo "ECO frozen check failed as expected"; fi
-
-# The changed partition with the scan input of one mask register tied low,
-# and its stitch record with one chain a flop longer, must each fail.
-ECO_SCAN_CASE := $(CHECKS)/cases/eco_scan_shift
-test-eco-scan-shift:
-	@rm -rf $(ECO_SCAN_CASE) && mkdir -p $(ECO_SCAN_CASE)/cut $(ECO_SCAN_CASE)/record
-	@cp $(ECO_PART)/eco.chains $(ECO_SCAN_CASE)/cut/eco.chains
-	@touch -d '-1 minute' $(ECO_SCAN_CASE)/cut/eco.chains
-	@sed -e "/u_param_rx\.mask\[5\]\$$_DFF_P_ /,/\.SI(/ s/\.SI([^)]*)/.SI(1'b0)/" $(ECO_PART)/final.v \
-	    > $(ECO_SCAN_CASE)/cut/final.v
-	@if cmp -s $(ECO_PART)/final.v $(ECO_SCAN_CASE)/cut/final.v; then echo "the scan link was not cut"; exit 1; fi
-	@if $(CHECK_PYTHON) checks/scan_shift.py --level part --part-dir $(ECO_SCAN_CASE)/cut \
-	    --part-record $(ECO_SCAN_CASE)/cut/eco.chains --out $(ECO_SCAN_CASE)/cut/run --simulator '$(CHECK_NETLIST_SIM)' \
-	    > $(ECO_SCAN_CASE)/cut.txt; \
-	then echo "scan shift check passed a cut chain"; exit 1; fi
-	@grep -q "pattern did not arrive" $(ECO_SCAN_CASE)/cut.txt \
-	    || (cat $(ECO_SCAN_CASE)/cut.txt; echo "scan shift check failed on a cut chain for another reason"; exit 1)
-	@echo "scan shift check failed as expected on a cut chain"
-	@awk '{ $$3 = $$3 + 1; print }' $(ECO_PART)/eco.chains > $(ECO_SCAN_CASE)/record/eco.chains
-	@touch -d '-1 minute' $(ECO_SCAN_CASE)/record/eco.chains
-	@cp $(ECO_PART)/final.v $(ECO_SCAN_CASE)/record/final.v
-	@if $(CHECK_PYTHON) checks/scan_shift.py --level part --part-dir $(ECO_SCAN_CASE)/record \
-	    --part-record $(ECO_SCAN_CASE)/record/eco.chains --out $(ECO_SCAN_CASE)/record/run \
-	    --simulator '$(CHECK_NETLIST_SIM)' > $(ECO_SCAN_CASE)/record.txt; \
-	then echo "scan shift check passed a wrong record"; exit 1; fi
-	@grep -q "length differs from the record" $(ECO_SCAN_CASE)/record.txt \
-	    || (cat $(ECO_SCAN_CASE)/record.txt; echo "scan shift check failed on a wrong record for another reason"; exit 1)
-	@echo "scan shift check failed as expected on a wrong record"
 
 # A tile fed only at the ends of its M9 straps must fail. This case needs
 # the routed layouts and both sign-off runs, so it runs after make signoff

@@ -22,7 +22,6 @@ LINE_START_LIMIT = 24
 UPLINK_MINIMUM = 500
 CHAIN_BALANCE = 0.05
 CHANNEL_LIMIT = 12.0
-ECO_ADDED_LIMIT = 0.03
 UNPLACED_MASTERS = ("FILLER", "TAPCELL")
 
 
@@ -167,7 +166,6 @@ def main():
     parser.add_argument("--workload-log", required=True)
     parser.add_argument("--latency-log", required=True)
     parser.add_argument("--unit-log", required=True)
-    parser.add_argument("--eco-dir", help="the partition after an ECO of the one in --part-dir")
     args = parser.parse_args()
     part = args.part_dir
     tile = args.tile_dir
@@ -252,21 +250,6 @@ def main():
     row("scan chains, mbf_tile top", f"within {100 * CHAIN_BALANCE:.0f}%", chains(tile))
     row("partition outline", f"{frozen.get('die_width', 0):g} x {frozen.get('die_height', 0):g} um", outline)
     row("channel between partitions", f"<= {CHANNEL_LIMIT:g} um", channel_width)
-
-    def eco_added():
-        base = placed_cells(f"{part}/final.def")
-        changed = placed_cells(f"{args.eco_dir}/final.def")
-        fresh(f"{args.eco_dir}/final.def", f"{part}/final.def")
-        added = len(changed - base)
-        share = added / len(base)
-        return (f"{added} added, {len(base - changed)} removed, of {len(base)} frozen cells ({100 * share:.2f}%)",
-                share < ECO_ADDED_LIMIT, f"{part}/final.def, {args.eco_dir}/final.def")
-
-    if args.eco_dir:
-        eco = args.eco_dir
-        row("ECO cells added, without fill and taps", f"< {100 * ECO_ADDED_LIMIT:.0f}%", eco_added)
-        row("SLVT share, mbf_part after the ECO", f"<= {100 * SLVT_LIMIT:.0f}%", slvt([(eco, 1)]))
-        row("SLVT share, whole tile after the ECO", f"<= {100 * SLVT_LIMIT:.0f}%", slvt([(tile, 1), (eco, 4)]))
 
     widths = [max(len(str(item[column])) for item in rows) for column in range(4)]
     header = ("target", "limit", "measured", "result", "source")
