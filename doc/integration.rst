@@ -9,12 +9,10 @@ towards the cable serializer.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels into ``build/handoff/``, and
-``make eco-handoff`` those after the dead-element mask change into
-``build/handoff/eco/``. The tile's views are the chip's; the partition's are
-there so that the tile can be rebuilt or re-timed flat. After the change
-the tile's netlist, SPEF and constraints are those of the frozen tile, and
-its GDS and timing views hold the changed partition.
+``make handoff`` writes the views of both levels into ``build/handoff/``.
+The tile's views are the chip's; the partition's are there so that the tile
+can be rebuilt or re-timed flat. Release 1.1 holds the dead-element mask in
+the RTL of both levels, and has no separate ECO views.
 
 .. list-table::
    :header-rows: 1

@@ -250,3 +250,13 @@ file of its number.
      - 0
      - 5,136, 2,598
      - clean rebuild of 10738db, four SIGNOFF PASS with the release bars; skew 18.7 ps as frozen
+   * - 18
+     - part, tile
+     - release (tile failed)
+     - +19.1, +41.4
+     - 0
+     - +8.45, +9.9
+     - 0
+     - 0
+     - 5,305, 2,467
+     - release 1.1 of 5cafa1a: partition PASS at 23.17 mW; tile FAIL on one scan-enable net's slew, repaired with a slew margin in 349dfd7
