@@ -10,11 +10,7 @@ report_worst_slack -min
 
 # repair on global-route parasitics, then route the changed nets again
 global_route -start_incremental
-set design_args {}
-if {[info exists slew_margin]} {
-    lappend design_args -slew_margin $slew_margin
-}
-repair_design -max_utilization $max_utilization {*}$design_args
+repair_design -max_utilization $max_utilization
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 detailed_placement

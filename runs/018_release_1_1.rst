@@ -24,7 +24,15 @@ What was run
 * After the tile's electrical failure below, commit 349dfd7 gave the tile's
   repair on global routes a 15% slew margin. The tile was rebuilt with it
   (flow figures below) and ``signoff run signoff/mbf_tile.toml --only
-  electrical`` was started on it; its result is not part of this record.
+  electrical`` ran on it (run 18b). It failed again::
+
+     FAIL  electrical   11 of 13 items passed, 1167 s
+       fail slew/func/SS: 40 pins over; worst u_cic1.lane[0].delay2_b_q[15]$_DFF_P_/SE
+            0.3509 ns (at most 0.32)
+
+  The margin acts on the design repair, while the weak drivers are
+  inserted by the timing repairs after it, so it was taken out again; the
+  flow is back at 5cafa1a's.
 
 Sign-off
 --------
@@ -131,7 +139,7 @@ Timing, clock and size
    * - Figure
      - Release 1.0.1 (run 17)
      - Release 1.1 (run 18)
-     - Tile with slew margin (349dfd7, flow only)
+     - Tile with slew margin (349dfd7, run 18b, flow figures)
    * - Partition setup, func, SS, sign-off
      - +19.9 ps
      - +19.1 ps

@@ -259,4 +259,4 @@ file of its number.
      - 0
      - 0
      - 5,305, 2,467
-     - release 1.1 of 5cafa1a: partition PASS at 23.17 mW; tile FAIL on one scan-enable net's slew, repaired with a slew margin in 349dfd7
+     - release 1.1 of 5cafa1a: partition PASS at 23.17 mW; tile FAIL on one scan-enable net's slew; 18b: a 15% slew margin at global route (349dfd7) still failed electrical (350.9 ps), taken out

@@ -77,11 +77,6 @@ set port_buffer BUFx4f_ASAP7_75t_R
 # last run, so each repair aims that far above zero.
 set setup_margin 20
 set max_utilization 80
-# Slew margin (percent of the Liberty limit) of the repair on global
-# routes. Sign-off's slew on extracted wires came out up to 5% above the
-# router's own on a 33-load scan-enable net of the focus buffers (SE pins
-# at 335.5 ps of 320 ps at SS), which the router saw within its limit.
-set slew_margin 15
 
 # clock tree and its repair
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
