@@ -239,7 +239,8 @@ the requirements and the released design's documents and RTL.
      - The bench's twelve runs on the RTL and on the synthesized and final
        netlists (sign-off's bench and gate-level simulation). Unit test
        ``write_buffer``: the stored words against the samples at every
-       column.
+       column. Unit test ``write_pointer``: each column gate open only in
+       the write cycle of its own sample.
    * - P2
      - The first plan gated each accumulator on its element's update cycle.
        At LANES = 32 a skip at update n (cycle C + 2n) applies its bits in

@@ -321,6 +321,23 @@ in ``tb/``.
        register: ``differs in 0000008000000000``. The write clock not gated:
        ``1 write clocks at the edge, expected 0``. A word write also in the
        cycle of sample 6: ``macro 0 column 6 clocked with the write port``.
+   * - ``write_pointer``
+     - ``mbf_write_pointer`` alone, at two seeds, with ``fe_phase`` in the
+       front end's pattern, steady, sparse and dense, random during resets,
+       and high or low in the first cycle after each. In every cycle
+       ``column_load`` and ``word_write`` are compared with a count of the
+       write cycles since reset: only the gate of the sample's column is
+       open in a write cycle, and all are closed in any other cycle,
+       reset with ``fe_phase`` high included. ``pointer``,
+       ``write_address`` and ``full`` are compared as well. Fifteen resets
+       fall at all eight columns, and the longest run of 1,100 samples
+       wraps the pointer twice.
+     - Column gates without the write enable, which leaves the stored
+       words unchanged: ``seed 1 cycle 0: word_write and column_load
+       00000001, expected 00000000, with rst 1 fe_phase 0 after 0
+       samples``. The word write without it: ``word_write and column_load
+       10000000, expected 00000000, with rst 0 fe_phase 0 after 23
+       samples``.
    * - ``mask_reset``
      - Two ``mbf_part`` copies on the same inputs at LANES = 32 and 16. One
        commits a dead-element mask, both are reset in mid-line and then run
@@ -367,6 +384,9 @@ idle``) and on a line that does not parse.
    * - ``write_buffer``
      - 2,865,152 word comparisons at each of LANES = 32 and 16, 344 words
        written with one write clock each, seven resets in mid-word.
+   * - ``write_pointer``
+     - 2,382 write cycles at each seed, in 4,252 and 7,361 cycles, with
+       every gate compared in every cycle.
    * - ``mask_reset``
      - 4,624 (LANES = 32) and 4,046 (LANES = 16) checks. ``sum_data`` of the
        two copies differs in 1,125 cycles after the reset in which neither

@@ -343,6 +343,27 @@ def test_write_buffer():
               f"samples in the longest run")
 
 
+# gates of the write buffers and the word write, from the write pointer alone
+
+def test_write_pointer():
+    for seed in (1, 2):
+        name = f"write_pointer_{seed}"
+        lines = simulate(name, "write_pointer_tb", [UNIT / "write_pointer_tb.sv", RTL / "part" / "mbf_write_pointer.sv"],
+                         {"SEED": seed})
+        counts = {key: int(value, 16 if key == "columns" else 10)
+                  for key, value in summary_counts(name, lines, 10).items()}
+        opens = next((list(map(int, line.split()[1:])) for line in lines if line.startswith("OPENS")), None)
+        if opens is None or len(opens) != 8 or min(opens) == 0 or sum(opens) != counts["writes"]:
+            raise Failure(f"{name}: gates opened {opens} times for {counts['writes']} write cycles")
+        if (counts["columns"] != 0xFF or counts["wraps"] < 2 or counts["longest"] <= 1024
+                or min(counts["idle"], counts["blocked"], counts["first"]) == 0):
+            raise Failure(f"{name}: too little checked: {counts}")
+        print(f"  seed {seed}: {counts['cycles']} cycles with all eight gates compared, {counts['writes']} write "
+              f"cycles, {counts['idle']} idle and {counts['blocked']} in reset with fe_phase high, "
+              f"{counts['resets']} resets covering all eight columns, {counts['first']} writes in the first "
+              f"cycle after a reset, {counts['wraps']} pointer wraps")
+
+
 # dead-element mask through a reset, against a partition that never had one
 
 def test_mask_reset():
@@ -380,12 +401,9 @@ TESTS = {
     "write_buffer": test_write_buffer,
     "mask_reset": test_mask_reset,
     "macro_hold": test_macro_hold,
+    "delay_line": test_delay_line,
+    "write_pointer": test_write_pointer,
 }
-
-
-# The ECO's patch of this file has the table above as context, so this entry
-# stays outside it.
-TESTS["delay_line"] = test_delay_line
 
 
 def main():
