@@ -10,9 +10,10 @@ report_worst_slack -min
 
 # repair on global-route parasitics, then route the changed nets again
 global_route -start_incremental
-repair_design -max_utilization $max_utilization
+repair_limits
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+repair_limits
 detailed_placement
 check_placement
 global_route -end_incremental

@@ -39,6 +39,15 @@ if {[info exists ::env(DATABASE)]} {
 set ::clock_tree_built [info exists ::env(CLOCK_TREE)]
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 read_sdc constraints/$design.$mode.sdc
+
+# Each mode holds scan_en by case analysis, and a held net has no slew in
+# the timer, so its buffer tree would never be repaired. The design repair
+# sees scan_en free, with a margin for the extracted wires.
+proc repair_limits {} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design -max_utilization $::max_utilization -slew_margin $::slew_margin
+    set_case_analysis $::scan_enable [get_ports scan_en]
+}
 if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }

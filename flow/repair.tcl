@@ -7,7 +7,7 @@ buffer_ports -buffer_cell $port_buffer
 detailed_placement
 
 estimate_parasitics -placement
-repair_design -max_utilization $max_utilization
+repair_limits
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
 detailed_placement
 improve_placement -random_seed $place_seed

@@ -77,6 +77,10 @@ set port_buffer BUFx4f_ASAP7_75t_R
 # last run, so each repair aims that far above zero.
 set setup_margin 20
 set max_utilization 80
+# Slew margin (percent of the limit) of the design repairs, for the gap
+# between estimated and extracted wires. Sign-off read scan-enable pins at
+# up to 5% above the limit where the repair had seen none.
+set slew_margin 10
 
 # clock tree and its repair
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
