@@ -77,7 +77,13 @@ added as an ECO of 386 cells, which gave 33,151 placed cells without taps
 write buffers and clock gates (see `Power`_), so a partition of about 33,700
 placed cells without taps is expected. The new cells take about 180 um2
 (448 scan flops of 0.36 um2 and 76 clock gates of 0.26 um2), which is 1.6% of
-the core area, and the outline stays as it is.
+the core area, and the outline stays as it is. Run 19 measured 30,598 cells
+synthesized and 34,628 placed without taps, against 29,220 and 32,783 in
+release 1.0.1's partition before its mask ECO. Synthesis thus added 1,378
+cells for the mask, the write buffers and the clock gates, where the ECO's
+386 and the 524 above make 910; the rest has not been broken down by unit. The utilization at
+freeze, counted as at the first freeze, is 55.3% on the unchanged outline,
+against the 54% from which that outline was drawn.
 
 
 Partition

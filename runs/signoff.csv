@@ -3,31 +3,31 @@ mbf_part,bench_cycles,12043
 mbf_part,bench_element_to_uplink_cycles,32
 mbf_part,bench_line_start_cycles,24
 mbf_part,bench_uplink_samples_per_kcycle,1000
-mbf_part,cell_area_um2,5305.18
+mbf_part,cell_area_um2,5314.77
 mbf_part,core_area_um2,11630.6
 mbf_part,die_area_um2,12160
 mbf_part,excepted_endpoints,896
 mbf_part,exceptions,2
-mbf_part,hold_slack_ns,0.008451
+mbf_part,hold_slack_ns,0.00951
 mbf_part,period_ns,0.941
-mbf_part,power_mw,23.1742
-mbf_part,setup_slack_ns,0.019091
+mbf_part,power_mw,23.1919
+mbf_part,setup_slack_ns,0.030245
 mbf_part,synth_cells,30598
 mbf_part,timed_endpoints,26560
-mbf_part,wire_length_um,158549
+mbf_part,wire_length_um,158510
 mbf_tile,bench_cycles,12043
 mbf_tile,bench_element_to_uplink_cycles,32
 mbf_tile,bench_line_start_cycles,24
 mbf_tile,bench_uplink_samples_per_kcycle,1000
-mbf_tile,cell_area_um2,2381
+mbf_tile,cell_area_um2,2509.61
 mbf_tile,core_area_um2,110298
 mbf_tile,die_area_um2,112200
 mbf_tile,excepted_endpoints,0
 mbf_tile,exceptions,1
-mbf_tile,hold_slack_ns,0.009045
+mbf_tile,hold_slack_ns,0.005086
 mbf_tile,period_ns,0.941
-mbf_tile,power_mw,253.704
-mbf_tile,setup_slack_ns,0.053643
-mbf_tile,synth_cells,9221
-mbf_tile,timed_endpoints,15632
-mbf_tile,wire_length_um,257935
+mbf_tile,power_mw,108.037
+mbf_tile,setup_slack_ns,0.057358
+mbf_tile,synth_cells,9157
+mbf_tile,timed_endpoints,15670
+mbf_tile,wire_length_um,250802
