@@ -40,7 +40,8 @@ Clock and reset
 ---------------
 
 ``clk`` enters at the centre of the south edge. The tile's insertion delay is
-about 289 ps at SS and 177 ps at FF, and its Liberty view carries it. The
+about 284 ps at SS and 173 ps at FF (run 19), and its Liberty view
+carries it. The
 chip's tree should balance the tile's clock pin against its other loads with
 that latency. ``rst_n`` is synchronous to ``clk`` and is registered at the pin,
 so it needs the chip's reset synchronizer ahead of it.
@@ -55,8 +56,8 @@ registers stand at those pins with no logic between. ``fe_data`` has 425 ps
 outside the tile. ``fe_phase`` marks the cycles in which the front end
 presents a new vector. Scan chains 4p to 4p + 3 run through partition p and
 chains 16 to 19 through the top. The chains are balanced within each level:
-825 or 826 flops in a top chain, and 1,382 or 1,383 in a partition chain,
-1,414 or 1,415 after the dead-element mask change.
+825 or 826 flops in a top chain, and 1,526 or 1,527 in a partition chain
+(release 1.1, with the write buffers).
 
 Partition budgets and flat timing
 ---------------------------------
@@ -66,35 +67,32 @@ the same in all four placements; the partition is signed off with the rest.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 14 32 32
+   :widths: 30 20 50
 
    * - Ports
      - Top's budget
-     - Top's worst share, frozen (run 12)
-     - Top's worst share, after the ECO (run 17)
+     - Top's worst share in release 1.1 (run 19)
    * - ``fe_data``
      - 485 ps
-     - 485.2 ps (``u_part1/fe_data[59]``), 0.2 ps over
-     - 485.2 ps (``u_part1/fe_data[59]``), 0.2 ps over
+     - 469.4 ps (``u_part0/fe_data[52]``); 466.7 to 469.4 ps in the four
+       placements
    * - ``prm_*``
      - 424 ps
-     - 370.4 ps (``u_part0``)
-     - 369.3 ps (``u_part0``)
-   * - ``fe_phase``, ``rst_n``
+     - 280.4 ps (``u_part3``)
+   * - ``fe_phase``
      - 424 ps
-     - 328.9 and 214.6 ps (``u_part0``)
-     - 327.8 and 213.5 ps (``u_part0``)
+     - 278.5 ps (``u_part0``)
+   * - ``rst_n``
+     - 424 ps
+     - 193.2 ps (``u_part0``)
    * - ``sum_*`` (output)
      - 424 ps
-     - 148.0 ps (``u_part0``)
-     - 149.1 ps (``u_part0``)
+     - 169.1 ps (``u_part1``)
 
 Timed flat, with both netlists and their own parasitics, the tile has
-+13.7 ps of setup slack at SS and +9.1 ps of hold slack at FF in func before
-the change, and +13.6 and +9.1 ps after it, on paths inside the partitions.
-The top exceeds the ``fe_data`` budget of ``u_part1`` by 0.2 ps before and
-after the change, while that path keeps 175.3 and 177.6 ps of flat slack. This
-stands as an open item of the frozen top.
++18.4 ps of setup slack at SS and +5.9 ps of hold slack at FF in func
+(run 19). Release 1.0.1's top exceeded the ``fe_data`` budget of
+``u_part1`` by 0.2 ps; release 1.1's top keeps at least 15.6 ps of it.
 
 Power
 -----
@@ -104,10 +102,13 @@ feed along their length from its bump layer. Fed at the two ends of each
 strap alone, the top's drop exceeds its share (see the plan's power section).
 The static IR-drop limit of 3% per rail is shared as 1% in the tile's top
 level and 2% inside each partition. Fed along the straps, the sign-off
-analysis gives 0.51% for the top (run 12) and 1.79% inside a partition
-(runs 11 and 13). These figures charge each delay-line macro with its
-Liberty power alone (about 5.9 mW at the workload) and each focus macro with
-its Liberty power plus 3.0 mW. The tile draws 253.7 mW on the workload.
+analysis gives 0.45% for the tile and 0.54% inside a partition, and the
+flat analysis of the whole tile 0.93%, of which 0.58% is the top's share
+(run 19). These figures charge each delay-line macro with its Liberty power
+alone (about 1.6 mW at the workload, since release 1.1 clocks each port only
+when it is used) and each focus macro with its Liberty power plus 3.0 mW.
+The tile draws 108.0 mW on the workload (run 19), 23.2 mW in each
+partition.
 
 The macros have a typical timing and power view only, so every figure that
 rests on them is an estimate: slack of paths that start or end at a macro,

@@ -260,3 +260,13 @@ file of its number.
      - 0
      - 5,305, 2,467
      - release 1.1 of 5cafa1a: partition PASS at 23.17 mW; tile FAIL on one scan-enable net's slew; 18b: a 15% slew margin at global route (349dfd7) still failed electrical (350.9 ps), taken out
+   * - 19
+     - part, tile
+     - sign-off
+     - +30.2, +57.4
+     - 0
+     - +9.5, +5.1
+     - 0
+     - 0
+     - 5,315, 2,510
+     - design repairs see ``scan_en`` free (c69d150): tile electrical PASS; both levels SIGNOFF PASS at 23.19 and 108.04 mW, without the release bars
