@@ -187,6 +187,17 @@ configuration entry's and the focus buffers' gates. The tile's hold slack
 fell from +9.9 (run 18) to +5.1 ps, on a path between two focus buffer
 slots; it stays inside the 8 ps hold uncertainty that the SDC carries.
 
+The top's skew was read per clock driver on the routed tile (SS, extracted
+wires). The earliest registers, at 265 to 268 ps, hang on plain leaves near
+the link logic and the fan-out groups; the latest, at 295 to 301 ps, are the
+focus buffer slots, eight flops behind each slot's clock gate and the tree's
+buffer after it. A trial moved every register clock gate whose registers
+came more than 8 ps after the mean one level up the tree, while that
+brought them nearer (38 moves on 86 gates). Those registers then captured
+earlier, and after the repairs at global route setup was at -24.2 ps, under
+the route stage's floor of -10 ps, so the trial stopped there and was not
+kept.
+
 Worst paths
 -----------
 
@@ -366,6 +377,8 @@ What stays open
 * The partition's utilization at freeze (55.3% against 54%), a miss of the
   own targets check, for the reason above.
 * The top's register skew (39.5 ps) is nearer the partition's (24.5 ps)
-  but not at it.
+  but not at it. Its limit is the focus buffer slots behind their gates,
+  whose late clock the setup paths into them use; moving those gates up the
+  tree cost 24 ps of setup (above).
 * The routed repair does not see the scan-enable nets; only sign-off
   judges their slew after detailed routing.
