@@ -270,3 +270,13 @@ file of its number.
      - 0
      - 5,315, 2,510
      - design repairs see ``scan_en`` free (c69d150): tile electrical PASS; both levels SIGNOFF PASS at 23.19 and 108.04 mW, without the release bars
+   * - 20
+     - part, tile
+     - release
+     - +30.2, +57.4
+     - 0
+     - +9.5, +5.1
+     - 0
+     - 0
+     - 5,315, 2,510
+     - clean checkout of 5f0dff4: both SIGNOFF PASS with the release bars, figures equal to run 19's; own targets check misses the partition's utilization at freeze
