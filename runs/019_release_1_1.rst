@@ -198,6 +198,16 @@ earlier, and after the repairs at global route setup was at -24.2 ps, under
 the route stage's floor of -10 ps, so the trial stopped there and was not
 kept.
 
+A second look, at the route stage's threshold trim on the same database
+(after detailed routing, before the routed repair), found the register
+mean at 292.5 ps with a window of 8 ps either side. After the trim, five
+register leaves already on RVT, the slowest threshold, stood at 181 to
+250 ps, and 16 register clock gates at 297 to 314 ps, several of them
+still on RVT. The trim counts a buffer under a gate as a leaf too, so its
+leaf pass can slow registers that its gate pass has just made faster; that
+reading was not tested further. The routed repair then moves the arrivals
+again (mean 281.9 ps at the end).
+
 Worst paths
 -----------
 
