@@ -201,11 +201,12 @@ kept.
 A second look, at the route stage's threshold trim on the same database
 (after detailed routing, before the routed repair), found the register
 mean at 292.5 ps with a window of 8 ps either side. After the trim, five
-register leaves already on RVT, the slowest threshold, stood at 181 to
-250 ps, and 16 register clock gates at 297 to 314 ps, several of them
-still on RVT. The trim counts a buffer under a gate as a leaf too, so its
-leaf pass can slow registers that its gate pass has just made faster; that
-reading was not tested further. The routed repair then moves the arrivals
+leaves on RVT, the slowest threshold, stood at 181 to 250 ps; their loads
+are clock gates alone (one to six each), which the trim counts as
+registers, so they enter its mean. Sixteen register clock gates stood at
+297 to 314 ps, several of them still on RVT. The trim also counts a buffer
+under a gate as a leaf, so its leaf pass can slow registers that its gate
+pass has just made faster; that reading was not tested further. The routed repair then moves the arrivals
 again (mean 281.9 ps at the end).
 
 Worst paths
