@@ -88,8 +88,9 @@ if {[llength $block_clock_pins]} {
 proc sink_mean {net} {
     set times {}
     foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
         if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"
-            && ![[[$iterm getInst] getMaster] isBlock]} {
+            && ![$master isBlock] && ![string match ICG* [$master getName]]} {
             lappend times [slow_clock_arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
         }
     }
@@ -141,17 +142,17 @@ proc leaf_mean {leaf} {
     return [sink_mean [[$leaf findITerm Y] getNet]]
 }
 
-# a leaf whose every load is a register clock pin
+# A leaf whose every load is a register clock pin. A leaf that also feeds
+# clock gates is left alone, since slowing it would delay their registers.
 proc register_leaf {leaf} {
     set net [[$leaf findITerm Y] getNet]
     if {$net eq "NULL"} {
         return 0
     }
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
-            return 0
-        }
-        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$master isBlock] || [string match ICG* [$master getName]]} {
             return 0
         }
     }
