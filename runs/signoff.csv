@@ -19,15 +19,15 @@ mbf_tile,bench_cycles,12043
 mbf_tile,bench_element_to_uplink_cycles,32
 mbf_tile,bench_line_start_cycles,24
 mbf_tile,bench_uplink_samples_per_kcycle,1000
-mbf_tile,cell_area_um2,2509.61
+mbf_tile,cell_area_um2,2505.94
 mbf_tile,core_area_um2,110298
 mbf_tile,die_area_um2,112200
 mbf_tile,excepted_endpoints,0
 mbf_tile,exceptions,1
-mbf_tile,hold_slack_ns,0.005086
+mbf_tile,hold_slack_ns,0.01011
 mbf_tile,period_ns,0.941
-mbf_tile,power_mw,108.037
-mbf_tile,setup_slack_ns,0.057358
+mbf_tile,power_mw,108.029
+mbf_tile,setup_slack_ns,0.063536
 mbf_tile,synth_cells,9157
 mbf_tile,timed_endpoints,15670
-mbf_tile,wire_length_um,250802
+mbf_tile,wire_length_um,250762
