@@ -280,3 +280,13 @@ file of its number.
      - 0
      - 5,315, 2,510
      - clean checkout of 5f0dff4: both SIGNOFF PASS with the release bars, figures equal to run 19's; own targets check misses the partition's utilization at freeze
+   * - 21
+     - tile
+     - sign-off
+     - +63.5
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 2,506
+     - clock trim counts registers alone (3b80b26): skew 39.5 to 32.1 ps at sign-off, SIGNOFF PASS
