@@ -390,6 +390,7 @@ What stays open
 * The top's register skew (39.5 ps) is nearer the partition's (24.5 ps)
   but not at it. Its limit is the focus buffer slots behind their gates,
   whose late clock the setup paths into them use; moving those gates up the
-  tree cost 24 ps of setup (above).
+  tree cost 24 ps of setup (above). Run 21 took it to 32.1 ps by a fix of
+  the clock trim.
 * The routed repair does not see the scan-enable nets; only sign-off
   judges their slew after detailed routing.
