@@ -290,3 +290,13 @@ file of its number.
      - 0
      - 2,506
      - clock trim counts registers alone (3b80b26): skew 39.5 to 32.1 ps at sign-off, SIGNOFF PASS
+   * - 22
+     - part, tile
+     - release
+     - +30.2, +63.5
+     - 0
+     - +9.5, +10.1
+     - 0
+     - 0
+     - 5,315, 2,506
+     - clean checkout of 328b6d0: both SIGNOFF PASS with the release bars, figures equal to runs 19 and 21; own targets check misses the partition's utilization at freeze
