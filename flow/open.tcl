@@ -48,6 +48,17 @@ proc repair_limits {} {
     repair_design -max_utilization $::max_utilization -slew_margin $::slew_margin
     set_case_analysis $::scan_enable [get_ports scan_en]
 }
+
+# Slew, capacitance and fanout misses counted with scan_en free, so that
+# the scan-enable tree is judged too. The routed repair times the mode as
+# it stands, with scan_en held.
+proc limit_misses {} {
+    unset_case_analysis [get_ports scan_en]
+    set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
+                      + [sta::max_fanout_violation_count]}]
+    set_case_analysis $::scan_enable [get_ports scan_en]
+    return $misses
+}
 if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }

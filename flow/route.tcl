@@ -15,16 +15,16 @@ detailed_route -output_drc $::env(OUTPUT).drc.rpt -droute_end_iter 64 -verbose 1
 # The tree stage judged the clock on estimated wires.
 extract_parasitics -ext_model_file $rc_rules -for_timing
 
-# The partitions' clock pins are balanced once more on extracted wires,
-# since the tree stage judged them on estimated ones. The buffers in front
-# of an early pin take slower thresholds of the same footprint, one at a
-# time, so the routing stays as it is.
-proc slow_clock_arrival {pin} {
-    with_output_to_variable text {report_arrival -scene SS -digits 3 $pin}
+# the late arrival of the rising clock edge at a pin, in ps
+proc clock_arrival {pin scene} {
+    with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
     if {![regexp {\(clk \^\) r [-\d.]+:([-\d.]+)} $text -> late]} {
         error "no clock arrival at $pin"
     }
     return $late
+}
+proc slow_clock_arrival {pin} {
+    return [clock_arrival $pin SS]
 }
 proc other_threshold {name step} {
     set order {_R _L _SL}
@@ -39,6 +39,10 @@ proc other_threshold {name step} {
     }
     return ""
 }
+# The partitions' clock pins are balanced once more on extracted wires,
+# since the tree stage judged them on estimated ones. The buffers in front
+# of an early pin take slower thresholds of the same footprint, one at a
+# time, so the routing stays as it is.
 set block_clock_pins {}
 foreach inst [$block getInsts] {
     if {[info exists partition_master] && [[$inst getMaster] getName] eq $partition_master} {
@@ -81,17 +85,21 @@ if {[llength $block_clock_pins]} {
 }
 
 
-# The top's registers are trimmed the same way. The tree builder balances
-# its gated branches only coarsely, so a gate whose registers are late
-# takes a faster threshold, and a register leaf whose registers are early a
-# slower one.
-proc sink_mean {net} {
+# The top's registers are trimmed too. The tree builder balances its gated
+# branches only coarsely, so a gate or a register leaf whose registers come
+# off the mean takes another threshold of the same footprint. A threshold
+# swap moves a cell's delay about twice as far at SS as at FF, and wires
+# move alike at both, so a branch balanced at SS alone can stay off at FF:
+# each instance is judged at both corners, against each corner's mean over
+# the register leaves, and keeps the threshold whose worse deviation,
+# counted in that corner's tolerance, is the smallest.
+proc sink_mean {net scene} {
     set times {}
     foreach iterm [$net getITerms] {
         set master [[$iterm getInst] getMaster]
         if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"
             && ![$master isBlock] && ![string match ICG* [$master getName]]} {
-            lappend times [slow_clock_arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            lappend times [clock_arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $scene]
         }
     }
     if {![llength $times]} {
@@ -99,13 +107,13 @@ proc sink_mean {net} {
     }
     return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
-proc gate_mean {gate} {
+proc gate_mean {gate scene} {
     set times {}
     set pending [list [[$gate findITerm GCLK] getNet]]
     while {[llength $pending]} {
         set net [lindex $pending 0]
         set pending [lrange $pending 1 end]
-        set mean [sink_mean $net]
+        set mean [sink_mean $net $scene]
         if {$mean ne ""} {
             lappend times $mean
         }
@@ -120,26 +128,39 @@ proc gate_mean {gate} {
     }
     return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
-proc trim_instance {inst step measure low high} {
-    set swaps 0
-    while {1} {
-        set before_time [$measure $inst]
-        if {$step eq "faster" ? $before_time <= $high : $before_time >= $low} break
-        set master [other_threshold [[$inst getMaster] getName] $step]
-        if {$master eq ""} break
-        set before [$inst getMaster]
-        $inst swapMaster [[ord::get_db] findMaster $master]
-        set after [$measure $inst]
-        if {$step eq "faster" ? $after < $low : $after > $high} {
-            $inst swapMaster $before
-            break
-        }
-        incr swaps
-    }
-    return $swaps
+proc leaf_mean {leaf scene} {
+    return [sink_mean [[$leaf findITerm Y] getNet] $scene]
 }
-proc leaf_mean {leaf} {
-    return [sink_mean [[$leaf findITerm Y] getNet]]
+# the worse of the two corners' deviations, in tolerances
+proc trim_badness {inst measure} {
+    set worst 0.0
+    foreach scene {SS FF} {
+        set deviation [expr {[$measure $inst $scene] - $::trim_mean($scene)}]
+        set worst [expr {max($worst, abs($deviation) / $::trim_tolerance($scene))}]
+    }
+    return $worst
+}
+proc trim_instance {inst measure} {
+    set best [$inst getMaster]
+    set best_badness [trim_badness $inst $measure]
+    if {$best_badness <= 1.0} {
+        return 0
+    }
+    set name [$best getName]
+    foreach step {faster slower} {
+        set master [other_threshold $name $step]
+        while {$master ne ""} {
+            $inst swapMaster [[ord::get_db] findMaster $master]
+            set badness [trim_badness $inst $measure]
+            if {$badness < $best_badness} {
+                set best [$inst getMaster]
+                set best_badness $badness
+            }
+            set master [other_threshold $master $step]
+        }
+        $inst swapMaster $best
+    }
+    return [expr {[$best getName] ne $name}]
 }
 
 # A leaf whose every load is a register clock pin. A leaf that also feeds
@@ -159,32 +180,36 @@ proc register_leaf {leaf} {
     return 1
 }
 if {[info exists clock_trim_registers] && $clock_trim_registers} {
+    if {[lsort $corners] ne {FF SS}} {
+        error "clock trim: needs the corners SS and FF, has $corners"
+    }
     set gates {}
     set leaves {}
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
         if {[string match ICG* $master]} {
-            set mean [gate_mean $inst]
-            if {$mean ne ""} {
+            if {[gate_mean $inst SS] ne ""} {
                 lappend gates $inst
             }
-        } elseif {[string match clkbuf* [$inst getName]] && [register_leaf $inst] && [leaf_mean $inst] ne ""} {
+        } elseif {[string match clkbuf* [$inst getName]] && [register_leaf $inst] && [leaf_mean $inst SS] ne ""} {
             lappend leaves $inst
         }
     }
-    set all [lmap leaf $leaves { leaf_mean $leaf }]
-    set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
-    set low [expr {$mean - $clock_trim_tolerance}]
-    set high [expr {$mean + $clock_trim_tolerance}]
+    array set trim_tolerance [list SS $clock_trim_tolerance FF $clock_trim_tolerance_fast]
+    foreach scene {SS FF} {
+        set all [lmap leaf $leaves { leaf_mean $leaf $scene }]
+        set trim_mean($scene) [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+    }
     set gate_swaps 0
     foreach gate $gates {
-        incr gate_swaps [trim_instance $gate faster gate_mean $low $high]
+        incr gate_swaps [trim_instance $gate gate_mean]
     }
     set leaf_swaps 0
     foreach leaf $leaves {
-        incr leaf_swaps [trim_instance $leaf slower leaf_mean $low $high]
+        incr leaf_swaps [trim_instance $leaf leaf_mean]
     }
-    puts "clock trim: registers around [format %.1f $mean] ps, $gate_swaps gate and $leaf_swaps leaf threshold swaps"
+    puts "clock trim: registers around [format %.1f $trim_mean(SS)] ps at SS and [format %.1f $trim_mean(FF)] ps at FF,\
+        $gate_swaps gates and $leaf_swaps leaves on another threshold"
 }
 
 # timing and hold on extracted wires
@@ -207,6 +232,8 @@ set faults [wiring_faults]
 puts "wiring faults: $faults"
 
 extract_parasitics -ext_model_file $rc_rules -for_timing
+set misses [limit_misses]
+puts "slew, capacitance and fanout misses with scan_en free: $misses"
 
 report_worst_slack -max
 report_tns -max
@@ -214,9 +241,10 @@ report_worst_slack -min
 report_tns -min
 
 # A faulty route is kept aside for a look, and the stage fails.
-if {$violations || $antennas || $faults} {
+if {$violations || $antennas || $faults || $misses} {
     write_db $::env(OUTPUT).faulty.odb
-    error "route: $violations router violations, $antennas antenna violations, $faults wiring faults"
+    error "route: $violations router violations, $antennas antenna violations, $faults wiring faults,\
+        $misses limit misses"
 }
 write_db $::env(OUTPUT).odb
 write_def $::env(OUTPUT).def

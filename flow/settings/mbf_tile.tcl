@@ -99,9 +99,11 @@ set memory_clock_lead 25
 set block_clock_tolerance 8
 # On extracted wires a pin is trimmed to within this of the latest.
 set block_trim_tolerance 3
-# Register leaves and gated branches are trimmed toward the mean arrival.
+# Register leaves and gated branches are trimmed toward the mean arrival,
+# at SS and at FF.
 set clock_trim_registers 1
 set clock_trim_tolerance 8
+set clock_trim_tolerance_fast 8
 set hold_margin 2
 
 # routing
