@@ -38,7 +38,10 @@ read_rtl {*}$rtl_options {*}$files
 # constraints of the main mode
 read_sdc -read_dir /opt/signoff constraints/$design.func.sdc
 
-synthesize -effort $synth_effort -stages $out_dir/stages
+# A level's settings may name what synthesis weighs most beside the clock
+# (synth_goal: balanced, area, speed).
+set goal [expr {[info exists synth_goal] ? $synth_goal : "balanced"}]
+synthesize -effort $synth_effort -goal $goal -stages $out_dir/stages
 
 # results
 report_results > $out_dir/results.rpt
