@@ -1,5 +1,9 @@
 # synthesis
-set synth_effort medium
+# The outline was fixed at the first freeze from 54% utilization, and the
+# write buffers came later. The partition is built with the higher effort
+# and area first, which keeps it within a point of 54% on that outline.
+set synth_effort high
+set synth_goal area
 set synth_blackboxes {}
 set synth_keep_modules {}
 set synth_extra_libs {}
