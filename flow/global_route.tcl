@@ -14,6 +14,14 @@ repair_limits
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 repair_limits
+# The last design repair buffers nets by slew alone and can slow paths that
+# the setup repair had closed, so setup is repaired once more where it fell
+# under the margin.
+set slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+puts "setup slack after the design repairs: [format %.1f $slack] ps"
+if {$slack < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+}
 detailed_placement
 check_placement
 global_route -end_incremental
