@@ -212,6 +212,176 @@ if {[info exists clock_trim_registers] && $clock_trim_registers} {
         $gate_swaps gates and $leaf_swaps leaves on another threshold"
 }
 
+# A second pass works on the spread itself, since sign-off's clock skew is
+# the spread of the register clock arrivals at the worse corner. It takes
+# the earliest and the latest register at each corner, tries the next
+# threshold of the same footprint on each buffer or clock gate above it
+# (slower above the earliest, faster above the latest), and keeps the swap
+# that narrows the wider of the two spreads most. Where several branches
+# share an extreme, one swap cannot narrow it: a swap that leaves the wider
+# spread as it is then counts if it brings the arrivals at that corner
+# closer to their mean. Instances above a partition's or a memory's clock pin stay
+# as they are.
+proc tree_output {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+# register clock pins below a clock net, and whether a block or a memory
+# hangs below it too
+proc registers_below_net {net} {
+    set pins {}
+    set blocks 0
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            set master [$load getMaster]
+            if {[$master isBlock]} {
+                set blocks 1
+            } elseif {[regexp {^(BUF|ICG)} [$master getName]]} {
+                if {[[$iterm getMTerm] getName] in {A CLK}} {
+                    lappend pending [tree_output $load]
+                }
+            } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+                lappend pins [$load getName]/[[$iterm getMTerm] getName]
+            }
+        }
+    }
+    return [list $pins $blocks]
+}
+# buffers and clock gates from a register clock pin up to the root, each
+# with the register pins below it, nearest first
+proc movers_above {pin} {
+    set movers {}
+    set inst [$::block findInst [join [lrange [split $pin /] 0 end-1] /]]
+    set net [[$inst findITerm [lindex [split $pin /] end]] getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|ICG)} [[$driver getMaster] getName]]} break
+        lassign [registers_below_net [tree_output $driver]] pins blocks
+        if {$blocks || [llength $pins] > $::clock_trim_largest} break
+        lappend movers $driver $pins
+        set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+        set net [[$driver findITerm $input] getNet]
+    }
+    return $movers
+}
+proc measure_pins {pins} {
+    foreach pin $pins {
+        foreach scene {SS FF} {
+            set ::trim_arrival($scene,$pin) [clock_arrival $pin $scene]
+        }
+    }
+}
+# the wider of the two corners' spreads, and the sum of squared deviations
+# from the mean at the corner whose spread is the wider
+proc trim_objective {} {
+    set widest -1.0
+    foreach scene {SS FF} {
+        set times [lmap pin $::trim_pins { set ::trim_arrival($scene,$pin) }]
+        set spread [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+        if {$spread > $widest} {
+            set widest $spread
+            set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+            set squares 0.0
+            foreach time $times {
+                set squares [expr {$squares + ($time - $mean) ** 2}]
+            }
+        }
+    }
+    return [list $widest $squares]
+}
+proc trim_spread {scene} {
+    set times [lmap pin $::trim_pins { set ::trim_arrival($scene,$pin) }]
+    return [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+}
+proc extreme_pin {scene which} {
+    set best ""
+    foreach pin $::trim_pins {
+        set time $::trim_arrival($scene,$pin)
+        if {$best eq "" || ($which eq "min" ? $time < $best_time : $time > $best_time)} {
+            set best $pin
+            set best_time $time
+        }
+    }
+    return $best
+}
+# whether objective a is better than objective b
+proc trim_better {a b} {
+    lassign $a widest squares
+    lassign $b best_widest best_squares
+    return [expr {$widest < $best_widest - 0.05
+                  || ($widest <= $best_widest && $squares < $best_squares * 0.9999)}]
+}
+if {[info exists clock_trim_registers] && $clock_trim_registers} {
+    set trim_pins [lindex [registers_below_net [[$block findBTerm clk] getNet]] 0]
+    measure_pins $trim_pins
+    set first_ss [trim_spread SS]
+    set first_ff [trim_spread FF]
+    set objective [trim_objective]
+    set swaps 0
+    while {$swaps < $clock_trim_swaps} {
+        set best ""
+        set best_objective $objective
+        set tried {}
+        foreach scene {SS FF} {
+            foreach {which step} {min slower max faster} {
+                foreach {mover pins} [movers_above [extreme_pin $scene $which]] {
+                    set before [$mover getMaster]
+                    set master [other_threshold [$before getName] $step]
+                    if {$master eq "" || "[$mover getName] $master" in $tried} continue
+                    lappend tried "[$mover getName] $master"
+                    foreach pin $pins {
+                        foreach corner {SS FF} {
+                            set saved($corner,$pin) $trim_arrival($corner,$pin)
+                        }
+                    }
+                    $mover swapMaster [[ord::get_db] findMaster $master]
+                    measure_pins $pins
+                    set value [trim_objective]
+                    if {[trim_better $value $best_objective]} {
+                        set best $mover
+                        set best_master $master
+                        set best_pins $pins
+                        set best_objective $value
+                    }
+                    $mover swapMaster $before
+                    foreach pin $pins {
+                        foreach corner {SS FF} {
+                            set trim_arrival($corner,$pin) $saved($corner,$pin)
+                        }
+                    }
+                    array unset saved
+                }
+            }
+        }
+        if {$best eq ""} break
+        $best swapMaster [[ord::get_db] findMaster $best_master]
+        measure_pins $best_pins
+        set objective $best_objective
+        incr swaps
+    }
+    # the stored arrivals are measured again in full, since a swap also
+    # changes the load on the net above it
+    measure_pins $trim_pins
+    puts "clock trim: [llength $trim_pins] registers, $swaps threshold swaps in the second pass, spread at SS\
+        [format %.1f $first_ss] to [format %.1f [trim_spread SS]] ps, at FF [format %.1f $first_ff] to\
+        [format %.1f [trim_spread FF]] ps"
+}
+
 # timing and hold on extracted wires
 repair_routed $setup_margin $hold_margin $rc_rules $::env(OUTPUT).drc.rpt
 

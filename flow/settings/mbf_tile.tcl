@@ -100,10 +100,14 @@ set block_clock_tolerance 8
 # On extracted wires a pin is trimmed to within this of the latest.
 set block_trim_tolerance 3
 # Register leaves and gated branches are trimmed toward the mean arrival,
-# at SS and at FF.
+# at SS and at FF. A second pass narrows the spread at both corners, by at
+# most so many threshold swaps, on buffers and gates above at most so many
+# registers.
 set clock_trim_registers 1
 set clock_trim_tolerance 8
 set clock_trim_tolerance_fast 8
+set clock_trim_swaps 300
+set clock_trim_largest 400
 set hold_margin 2
 
 # routing
