@@ -3,31 +3,31 @@ mbf_part,bench_cycles,12043
 mbf_part,bench_element_to_uplink_cycles,32
 mbf_part,bench_line_start_cycles,24
 mbf_part,bench_uplink_samples_per_kcycle,1000
-mbf_part,cell_area_um2,5314.77
+mbf_part,cell_area_um2,5198.67
 mbf_part,core_area_um2,11630.6
 mbf_part,die_area_um2,12160
 mbf_part,excepted_endpoints,896
 mbf_part,exceptions,2
-mbf_part,hold_slack_ns,0.00951
+mbf_part,hold_slack_ns,0.00818
 mbf_part,period_ns,0.941
-mbf_part,power_mw,23.1919
-mbf_part,setup_slack_ns,0.030245
-mbf_part,synth_cells,30598
+mbf_part,power_mw,22.8443
+mbf_part,setup_slack_ns,0.02272
+mbf_part,synth_cells,29193
 mbf_part,timed_endpoints,26560
-mbf_part,wire_length_um,158510
+mbf_part,wire_length_um,152620
 mbf_tile,bench_cycles,12043
 mbf_tile,bench_element_to_uplink_cycles,32
 mbf_tile,bench_line_start_cycles,24
 mbf_tile,bench_uplink_samples_per_kcycle,1000
-mbf_tile,cell_area_um2,2505.94
+mbf_tile,cell_area_um2,2371.07
 mbf_tile,core_area_um2,110298
 mbf_tile,die_area_um2,112200
 mbf_tile,excepted_endpoints,0
 mbf_tile,exceptions,1
-mbf_tile,hold_slack_ns,0.01011
+mbf_tile,hold_slack_ns,0.001739
 mbf_tile,period_ns,0.941
-mbf_tile,power_mw,108.029
-mbf_tile,setup_slack_ns,0.063536
-mbf_tile,synth_cells,9157
+mbf_tile,power_mw,106.609
+mbf_tile,setup_slack_ns,0.034833
+mbf_tile,synth_cells,9325
 mbf_tile,timed_endpoints,15670
-mbf_tile,wire_length_um,250762
+mbf_tile,wire_length_um,253514
