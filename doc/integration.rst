@@ -40,7 +40,7 @@ Clock and reset
 ---------------
 
 ``clk`` enters at the centre of the south edge. The tile's insertion delay is
-about 277 ps at SS and 171 ps at FF (run 21), and its Liberty view
+about 278 ps at SS and 172 ps at FF (run 23), and its Liberty view
 carries it. The
 chip's tree should balance the tile's clock pin against its other loads with
 that latency. ``rst_n`` is synchronous to ``clk`` and is registered at the pin,
@@ -71,28 +71,33 @@ the same in all four placements; the partition is signed off with the rest.
 
    * - Ports
      - Top's budget
-     - Top's worst share in release 1.1 (run 21)
+     - Top's worst share in release 1.1 (run 23)
    * - ``fe_data``
      - 485 ps
-     - 467.8 ps (``u_part0/fe_data[52]``); 465.2 to 467.8 ps in the four
+     - 469.1 ps (``u_part3/fe_data[4]``); 465.5 to 469.1 ps in the four
        placements
    * - ``prm_*``
      - 424 ps
-     - 265.9 ps (``u_part3``)
+     - 268.0 ps (``u_part3``)
    * - ``fe_phase``
      - 424 ps
-     - 278.5 ps (``u_part0``)
+     - 243.2 ps (``u_part0``)
    * - ``rst_n``
      - 424 ps
-     - 193.3 ps (``u_part0``)
+     - 202.4 ps (``u_part1``)
    * - ``sum_*`` (output)
      - 424 ps
-     - 169.2 ps (``u_part1``)
+     - 184.4 ps (``u_part1``)
 
 Timed flat, with both netlists and their own parasitics, the tile has
-+18.4 ps of setup slack at SS and +9.7 ps of hold slack at FF in func
-(run 21). Release 1.0.1's top exceeded the ``fe_data`` budget of
-``u_part1`` by 0.2 ps; release 1.1's top keeps at least 17.2 ps of it.
++18.6 ps of setup slack at SS and +3.6 ps of hold slack at FF in func
+(run 23). Release 1.0.1's top exceeded the ``fe_data`` budget of
+``u_part1`` by 0.2 ps; release 1.1's top keeps at least 15.9 ps of it.
+The tile's own worst hold paths run from ``fe_data`` ports into
+``u_part3`` (+1.7 ps at sign-off, after the 8 ps hold uncertainty). They
+are timed with ``fe_data`` changing no earlier than the clock edge at the
+tile's pins (minimum input delay 0 from the mean register clock arrival),
+which the chip's front-end interface must keep.
 
 Power
 -----
@@ -102,13 +107,13 @@ feed along their length from its bump layer. Fed at the two ends of each
 strap alone, the top's drop exceeds its share (see the plan's power section).
 The static IR-drop limit of 3% per rail is shared as 1% in the tile's top
 level and 2% inside each partition. Fed along the straps, the sign-off
-analysis gives 0.46% for the tile (run 21) and 0.54% inside a partition
-(run 19), and the flat analysis of the whole tile 0.93%, of which 0.58% is
-the top's share (run 21). These figures charge each delay-line macro with its Liberty power
+analysis gives 0.37% for the tile and 0.48% inside a partition, and the
+flat analysis of the whole tile 0.88%, of which 0.41% is the top's share
+(run 23). These figures charge each delay-line macro with its Liberty power
 alone (about 1.6 mW at the workload, since release 1.1 clocks each port only
 when it is used) and each focus macro with its Liberty power plus 3.0 mW.
-The tile draws 108.0 mW on the workload (run 21), 23.2 mW in each
-partition (run 19).
+The tile draws 106.6 mW on the workload, 22.8 mW in each partition
+(run 23).
 
 The macros have a typical timing and power view only, so every figure that
 rests on them is an estimate: slack of paths that start or end at a macro,

@@ -81,9 +81,11 @@ the core area, and the outline stays as it is. Run 19 measured 30,598 cells
 synthesized and 34,628 placed without taps, against 29,220 and 32,783 in
 release 1.0.1's partition before its mask ECO. Synthesis thus added 1,378
 cells for the mask, the write buffers and the clock gates, where the ECO's
-386 and the 524 above make 910; the rest has not been broken down by unit. The utilization at
-freeze, counted as at the first freeze, is 55.3% on the unchanged outline,
-against the 54% from which that outline was drawn.
+386 and the 524 above make 910; the rest has not been broken down by unit.
+The utilization at freeze, counted as at the first freeze, was then 55.3% on
+the unchanged outline, against the 54% from which that outline was drawn.
+Synthesized at high effort with area first, the partition has 29,193 cells
+and 33,421 placed without taps, 54.3% at freeze and 61.2% routed (run 23).
 
 
 Partition

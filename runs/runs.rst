@@ -300,3 +300,13 @@ file of its number.
      - 0
      - 5,315, 2,506
      - clean checkout of 328b6d0: both SIGNOFF PASS with the release bars, figures equal to runs 19 and 21; own targets check misses the partition's utilization at freeze
+   * - 23
+     - part, tile
+     - sign-off
+     - +22.7, +34.8
+     - 0
+     - +8.2, +1.7
+     - 0
+     - 0
+     - 5,199, 2,371
+     - clock trim at SS and FF with a spread pass, partition at high effort and area first (54.3% at freeze), setup repaired again at global route, limit check after routing: both SIGNOFF PASS, tile skew 28.6 ps against the partition's 27.0 ps, own targets check PASS
