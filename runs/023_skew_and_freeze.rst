@@ -99,6 +99,13 @@ Trials not kept
   branch moves it further at SS than at FF, so the summed deviation rose
   where FF alone would have gained. The kept pass counts only the corner
   with the wider spread.
+* The tile's hold margin raised from 2 to 5 ps, after sign-off read +1.7 ps
+  (flow only, on c9a192e's sources): the worst hold stayed on the same
+  ``fe_data`` paths into ``u_part3`` at +1.6 ps in the flow (+3.1 ps with
+  2 ps), flat hold fell to +0.6 ps, the top's share of ``fe_data`` rose to
+  469.9 ps and the register skew to 30.1 ps at SS and 31.6 ps at FF. Those
+  paths have 15 to 20 ps of their setup budget left, and the repair did not
+  add hold delay on them.
 
 What was run
 ------------
