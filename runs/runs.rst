@@ -310,3 +310,13 @@ file of its number.
      - 0
      - 5,199, 2,371
      - clock trim at SS and FF with a spread pass, partition at high effort and area first (54.3% at freeze), setup repaired again at global route, limit check after routing: both SIGNOFF PASS, tile skew 28.6 ps against the partition's 27.0 ps, own targets check PASS
+   * - 24
+     - part, tile
+     - release
+     - +22.7, +34.8
+     - 0
+     - +8.2, +1.7
+     - 0
+     - 0
+     - 5,199, 2,371
+     - clean checkout of c9a192e: both SIGNOFF PASS with the release bars, GDS and figures equal to run 23's, every own check PASS, make signoff exit 0
