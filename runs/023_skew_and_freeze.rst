@@ -139,82 +139,107 @@ Sign-off and own checks
 Figures
 -------
 
-Sign-off's power is the workload run over its whole length, at TT.
+Sign-off's power is the workload run over its whole length, at TT. Release
+1.0.1's figures are those of run 17 as run 19's record keeps them; what it
+did not keep or make is marked.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 27 27
+   :widths: 37 21 21 21
 
    * - Figure
+     - Release 1.0.1 (run 17)
      - Runs 19 and 21 (328b6d0)
      - Run 23 (c9a192e)
    * - ``power_mw``, partition
+     - 57.56 mW
      - 23.19 mW
      - 22.84 mW
    * - ``macro_``, ``clock_``, ``sequential_``, ``combinational_``,
        ``leakage_power_mw``, partition
+     - 46.9 mW macros; other parts not kept
      - 12.53, 2.77, 3.92, 3.97, 1.08 mW
      - 12.53, 2.66, 3.89, 3.78, 1.08 mW
    * - ``power_mw``, tile
+     - 253.7 mW
      - 108.03 mW
      - 106.61 mW
    * - ``macro_``, ``clock_``, ``sequential_``, ``combinational_``,
        ``leakage_power_mw``, tile
+     - not kept
      - 102.25, 1.31, 2.36, 2.12, 0.43 mW
      - 100.86, 1.42, 2.39, 1.95, 0.42 mW
    * - One delay-line macro / one focus macro (own estimate after CTS;
        focus macro by Liberty, without the 3.0 mW added)
+     - 5.86 mW / not kept
      - 1.567 / 0.160 mW
      - 1.567 / 0.161 mW
    * - Own power estimates, partition, placed / after CTS
+     - not made
      - 21.18 / 23.48 mW
      - 20.92 / 23.14 mW
    * - Own power estimates, tile, placed / after CTS
+     - not made
      - 98.68 / 108.95 mW
      - 97.51 / 107.64 mW
    * - Partition setup / hold, func, sign-off
+     - +19.9 / +8.7 ps
      - +30.2 / +9.5 ps
      - +22.7 / +8.2 ps
    * - Partition setup / hold, shift, sign-off
+     - +4508 / +8.7 ps
      - +4525 / +9.5 ps
      - +4544 / +8.2 ps
    * - Partition clock skew, port skew, clock slew (TT), sign-off
+     - 18.7, 9.3, 28.7 ps
      - 24.5, 12.0, 30.8 ps
      - 27.0, 12.0, 29.5 ps
    * - Tile setup / hold, func, sign-off
+     - +53.6 / +9.0 ps
      - +63.5 / +10.1 ps
      - +34.8 / +1.7 ps
    * - Tile setup / hold, shift, sign-off
+     - not kept
      - +4597 / +10.1 ps
      - +4555 / +1.7 ps
    * - Tile clock skew, port skew, clock slew (TT), sign-off
+     - 48.6 ps skew; others not kept
      - 32.1, 8.6, 38.7 ps
      - 28.6, 15.9, 35.4 ps
    * - Tile register skew in the flow's clock report, SS / FF
+     - 46.8 ps at SS
      - 18.0 / 29.9 ps
      - 26.5 / 28.1 ps
    * - Flat timing, setup SS / hold FF
+     - +13.7 / +9.1 ps
      - +18.4 / +9.7 ps
      - +18.6 / +3.6 ps
    * - Top's share of ``fe_data``, four placements
+     - up to 485.2 of 485 ps
      - 465.2 to 467.8 of 485 ps
      - 465.5 to 469.1 of 485 ps
    * - IR drop at sign-off, partition / tile
+     - 1.79% / 0.51%
      - 0.54% / 0.46%
      - 0.48% / 0.37%
    * - Flat IR drop, own check (tile flat / top's share)
+     - not kept
      - 0.93% / 0.58%
      - 0.88% / 0.41%
    * - Partition cells, synthesis / placed without taps
+     - 29,220 / 32,783
      - 30,598 / 34,628
      - 29,193 / 33,421
    * - Top cells, synthesis / placed without taps
+     - 9,221 / 16,489
      - 9,157 / 16,879
      - 9,325 / 16,290
    * - Partition utilization at freeze / routed
+     - 54% (first freeze) / not kept
      - 55.3% / 62.2%
      - 54.3% / 61.2%
    * - SLVT share, partition / top (flow)
+     - 10.0% / 10.6%
      - 10.0% / 10.3%
      - 9.8% / 10.3%
 
