@@ -579,7 +579,9 @@ frames of 16 words, one word per cycle.
      - Sample of stream k in word k of a frame, bits 23 to 8 of the filter
        output.
    * - 16
-     - Reserved, 0.
+     - Frame sequence bit: every word of frame k carries k mod 2, where k
+       counts the frames sent since the last reset, from 0 and across line
+       boundaries. Release 1.1 and the base layout of release 1.2 send 0.
    * - 17
      - Set on every word of the first frame of a line.
    * - 18
@@ -603,6 +605,35 @@ no gap, which is one sample per cycle (1,000 samples per thousand cycles). A fra
 of its sums were valid. The partial window of a stopped line is discarded,
 and the next line starts from zero. ``ul_data`` has an output delay of
 612 ps and comes straight from a register.
+
+The frame sequence bit lets a receiver see a lost or repeated frame: two
+frames in a row with the same bit 16 mean that one was lost or sent twice, at
+a line boundary too. Bit 17 still marks a line's first frame, and latency,
+throughput and every other bit are as above. The count is kept in one
+register that reset clears and every frame start inverts; a frame that is not
+sent is not counted.
+
+.. list-table:: Frame sequence bit
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Case
+     - Outcome
+   * - First frame after reset
+     - Bit 16 is 0 on all 16 words (frame 0).
+   * - Idle word, after an odd or an even number of frames
+     - All zeros, bit 16 too. The count holds through idle cycles.
+   * - Line stopped in mid-frame
+     - The partial frame is not sent and not counted; the next frame sent,
+       in this line or the next, carries the next value.
+   * - Line start after an odd number of frames
+     - The first frame of the new line carries 1 (bit 17 set too).
+   * - Line start after an even number of frames
+     - The first frame of the new line carries 0 (bit 17 set too).
+   * - Reset in mid-frame
+     - The uplink is all zeros from the cycle after ``rst_n`` is sampled
+       low; the rest of the frame is not sent, and the count restarts, so
+       the first frame after reset carries 0.
 
 
 Requests that meet
