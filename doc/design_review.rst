@@ -290,3 +290,65 @@ The same review checked these items and found them sound:
   outside the cycle after a read.
 * The enable timing of the macro clock gates, a full-cycle path to each
   gate's setup.
+
+
+Release 1.2: spare cells and a metal-only change
+------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Bit 16 of ``ul_data`` is a constant in the base, so the flow might
+       give it no port buffer. After the change the pin switches and would
+       be driven by logic with no buffer, which the electrical check fails,
+       and a buffer added in the change is a new cell that the frozen base
+       layers forbid.
+     - high
+     - Every output port has its port buffer in the base, a constant one
+       too. A constant output driven by a tie cell gets a ``dont_touch``
+       buffer in placement repair. Synthesis keeps bit 16's register (D
+       tied low, QN through an inverter), so that port already has its
+       buffer, and the change loads that register.
+     - The spare check on both base layouts (every output port's driver is
+       a buffer). ``mbf_tile-eco`` sign-off, electrical and frozen checks.
+   * - S2
+     - A sequence bit that restarts at 0 on each line gives 0, 0 across a
+       line stopped after frames 0, 1 and 2 and the next line's frame 0, a
+       false loss, and misses a lost frame 0 of the next line.
+     - medium
+     - The bit counts the frames sent since reset across line boundaries,
+       inverted at every frame start and cleared only by the uplink
+       register's reset. Bit 17 still marks a line's first frame.
+     - Testbench runs with lines stopped after an odd and after an even
+       number of frames, a reset in mid-frame and the first frame after
+       reset, checked word by word against the scoreboard, on the base and
+       on the changed tile.
+   * - S3
+     - 1% of the top's instances gives about 11 groups, but the 40 um rule
+       over the 658 x 88 um band needs two rows of about 10, and the
+       ``fe_data`` pin-buffer strip had no group.
+     - medium
+     - The count is the larger of the 1% share and the grid rule. The grid
+       covers the band, and the strip gets a group beside each partition's
+       front-end pins and more where it is out of reach.
+     - The spare check on each base layout: groups by type and place, and
+       the farthest point of the standard-cell area from a group. It is
+       seen to fail with a group taken out.
+   * - S4
+     - A spare flop hung on the framer's gated clock, which is open only at
+       frame starts, would hold a 1 through the idle words after an odd
+       frame, and a reset would not clear it. The frozen clock tree keeps
+       sinks, so metal alone cannot move it.
+     - medium
+     - Spare flops are on ``clk`` itself when the tree is built, so each
+       joins the nearest leaf of the free-running tree.
+     - The spare check lists each spare flop's clock driver and fails on a
+       gated one (seen to fail with a spare flop moved onto a clock gate's
+       output). Testbench idle words after an odd frame and after a reset.

@@ -496,6 +496,138 @@ inside each level. They cannot be balanced across levels, since a partition
 holds about twice as many flops per chain as the top. Shift runs at 100 MHz.
 
 
+Spare cells
+-----------
+
+Both levels carry spare cells in their base layers, so that a later logic
+change can be made in metal and vias alone. Spares are placed in groups of
+16 cells, the same group at both levels. The group follows the functions that
+synthesis uses most in the two netlists (``flow/cell_mix.py`` over the
+synthesis cell reports). Inverters are the most common cell, and the flops
+come next. Full adders and the AO32 and AO21 forms follow, which synthesis
+picks for arithmetic and for multiplexers. A change in metal most often needs
+a few two-input gates, a multiplexer and one or two registers, so the group
+holds the two-input functions in both polarities and the general four-input
+forms.
+
+.. list-table:: Spare group
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Cells
+     - Master
+     - Use
+   * - 2
+     - ``INVx1``
+     - Inverters, also for a flop that gives QN only.
+   * - 1
+     - ``BUFx2``
+     - Buffer or delay.
+   * - 1 each
+     - ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``
+     - Two-input logic in both polarities.
+   * - 1 each
+     - ``XOR2x1``, ``XNOR2x1``
+     - Parity, comparison and toggles, half of an adder bit.
+   * - 1
+     - ``AO21x1``
+     - Set, enable and carry terms.
+   * - 1 each
+     - ``AOI22x1``, ``OAI22x1``
+     - A multiplexer with an inverter, or four-input logic.
+   * - 2
+     - ``SDFHx1``
+     - Scan flops, clocked and in the chains.
+   * - 1 each
+     - ``TIELOx1``, ``TIEHIx1``
+     - Tie-low for the group's inputs, tie-high for a change that needs a 1.
+
+All spare cells are regular threshold and of small drive, and a group takes
+7.6 um of row in two rows. The logic spares have their inputs on the group's
+tie-low cell and their outputs open, and they are placed fixed and kept from
+repair (``dont_touch``). The spare flops are left to the tree builder. Their
+clock pins are on ``clk`` when the tree is built, so each one joins the
+nearest leaf of the free-running tree and never a gated branch. Their D is
+tied low, their scan enable is ``scan_en``, and they are stitched into the
+scan chains by location with the other flops. A spare flop that a change puts
+to use is therefore already clocked and tested, and neither the tree nor the
+chains change.
+
+The number of groups at a level is the larger of two counts. One is 1% of
+the level's placed instances (release 1.1: 33,421 in the partition and
+16,290 in the top), in groups of 16. The other is a regular grid over the
+standard-cell area with no point of that area farther than 40 um from a
+group. A grid of r rows over a height h has half a row pitch of h / 2r, and
+then a column pitch of at most 2 (40^2 - (h / 2r)^2)^0.5. The grid stage of
+``flow/spares.tcl`` takes the larger count, places the grid's groups at the
+centres of its cells, and moves each to the nearest standard-cell site. Area
+that the grid does not cover, such as a thin strip of rows, gets further
+groups at its farthest point until every point is within 40 um of one. One
+more group sits beside each port bank, since port paths have the least slack
+and a change at a port must stay within its budget.
+
+.. list-table:: Spare groups by level
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Group
+     - Partition
+     - Top
+   * - By share (1%)
+     - 21 groups
+     - 11 groups
+   * - By the 40 um grid
+     - 6 groups (3 x 2 over 158 x 74 um)
+     - 20 groups (10 x 2 over the band under the partitions)
+   * - Grid used
+     - 7 x 3
+     - 10 x 2, and groups in the pin-buffer strip where the grid does not reach
+   * - Port banks
+     - ``fe_data`` of each of the four slices, and the south pins
+     - ``fe_data`` above each partition (in the pin-buffer strip), and the
+       link pins at the centre of the south edge
+
+The groups are inserted after the first global placement and before the
+scan chains are stitched. They stay fixed through the incremental placement,
+are legalized with the other cells, and are fixed again. Utilization at
+freeze counts the design's cells as in release 1.1, and the spares' count,
+area and leakage are reported beside it.
+
+Every output port has its port buffer in the base layers, a constant one
+too. Bit 16 of ``ul_data`` is a constant in the base function, and its
+buffer (``dont_touch``) is fed from a tie cell, so that a change that makes
+the port switch only moves that buffer's input.
+
+
+Metal-only changes
+------------------
+
+A change after the base layers are frozen is made in metal and vias alone,
+on the base level's routed database, by a script of its own.
+
+1. The new RTL is written as a patch to the base RTL in ``eco/``. The flow
+   applies it to a copy of the sources and synthesizes that copy with the
+   base's script and settings. This netlist is the reference of the
+   equivalence check.
+2. The logic is mapped by hand onto spare cells of the group nearest to the
+   nets it needs, from the spare group's functions. Each source net is found
+   from the register that owns it, through the synthesis register record of
+   the base, not by a generated net name. A signal that has a buffer tree is
+   taken from the net of that tree whose driver is nearest to the group.
+3. The script disconnects the spares' inputs from their tie cell, connects
+   them, and moves any port buffer's input. No cell is added, removed, moved
+   or resized, fill included. The wires of every net whose pins changed are
+   removed, and the router routes those nets again.
+4. The changed level is judged by its own sign-off configuration, which
+   keeps the base layers, ports, pins, pin order, outline and clock tree of
+   the base and proves the routed netlist equal to the new RTL's synthesis.
+   Its testbench runs the new function, and its flat timing and hand-off
+   views are written as for the base.
+
+If the spares cannot make a change, the change is not made with new cells,
+since that would be a base-layer change.
+
+
 Power
 -----
 

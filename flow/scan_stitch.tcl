@@ -76,7 +76,12 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     foreach flop $order {
         set inst [lindex $flop 2]
         [$inst findITerm SI] connect $previous
-        set previous [[$inst findITerm QN] getNet]
+        set output [$inst findITerm QN]
+        # a spare flop's output is open until the chain takes it
+        if {[$output getNet] eq "NULL"} {
+            $output connect [odb::dbNet_create $block "[$inst getName]_qn"]
+        }
+        set previous [$output getNet]
     }
 
     # The scan output is tied low in the RTL. Its tie cell goes, and the

@@ -70,3 +70,31 @@ set cell_gds {}
 foreach suffix $vt_suffixes {
     lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_${suffix}_220121a.gds
 }
+
+# Spare group for metal-only changes, the same at every level: the logic
+# functions that synthesis uses most, two scan flops and the ties for the
+# group's inputs, all regular threshold and small.
+set spare_group {
+    inv0 INVx1_ASAP7_75t_R
+    inv1 INVx1_ASAP7_75t_R
+    buf BUFx2_ASAP7_75t_R
+    nand2 NAND2x1_ASAP7_75t_R
+    nor2 NOR2x1_ASAP7_75t_R
+    and2 AND2x2_ASAP7_75t_R
+    or2 OR2x2_ASAP7_75t_R
+    xor2 XOR2x1_ASAP7_75t_R
+    xnor2 XNOR2x1_ASAP7_75t_R
+    ao21 AO21x1_ASAP7_75t_R
+    aoi22 AOI22x1_ASAP7_75t_R
+    oai22 OAI22x1_ASAP7_75t_R
+    flop0 SDFHx1_ASAP7_75t_R
+    flop1 SDFHx1_ASAP7_75t_R
+    tielo TIELOx1_ASAP7_75t_R
+    tiehi TIEHIx1_ASAP7_75t_R
+}
+# group count: the larger of this share of the planned instances and a
+# grid with no standard-cell point farther than the reach (um) from a group
+set spare_share 0.01
+set spare_reach 40.0
+set spare_raster 2.0
+set spare_bank_inset 1.5

@@ -55,6 +55,14 @@ set place_seed 1
 set scan_chain_count 4
 set scan_first_port 0
 
+# spares: placed instances of release 1.1, and a group beside each slice's
+# front-end pins and the south pins
+set spare_planned_instances 33421
+set spare_banks {
+    fe {fe_data*} 4
+    south {!fe_data* *} 1
+}
+
 # placement repair
 set port_buffer BUFx4f_ASAP7_75t_R
 set setup_margin 0

@@ -71,6 +71,17 @@ set place_seed 1
 set scan_chain_count 4
 set scan_first_port 16
 
+# spares: placed instances of release 1.1, a group beside the front-end pins
+# of each partition in the pin-buffer strip and one at the link pins. The
+# grid covers the band under the partitions; the strip gets groups at its
+# farthest points.
+set spare_planned_instances 16290
+set spare_banks {
+    fe {fe_data*} 4
+    link {dl_* ul_*} 1
+}
+set spare_grid_below $partition_master
+
 # placement repair
 set port_buffer BUFx4f_ASAP7_75t_R
 # Detailed routing took 23 ps from the link-to-focus-table paths in the
