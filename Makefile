@@ -63,7 +63,7 @@ $(2)/3_grid.odb: $(2)/3_grid.stamp
 
 # global placement with the scan chains
 $(2)/4_place.stamp: FORCE $(2)/3_grid.odb
-	@$(STAMP) $$@ $(2)/3_grid.odb flow/open.tcl flow/place.tcl flow/scan_stitch.tcl \
+	@$(STAMP) $$@ $(2)/3_grid.odb flow/open.tcl flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl \
 	    flow/settings/common.tcl flow/settings/$(1).tcl
 
 $(2)/4_place.odb: $(2)/4_place.stamp
@@ -327,3 +327,4 @@ power-estimates: power-part-placed power-part-cts power-tile-placed power-tile-c
 doc-images: $(P)/reports/routed.png $(T)/reports/routed.png
 	cp $(P)/reports/routed.png doc/images/mbf_part.png
 	cp $(T)/reports/routed.png doc/images/mbf_tile.png
+include eco/eco.mk
