@@ -328,3 +328,12 @@ doc-images: $(P)/reports/routed.png $(T)/reports/routed.png
 	cp $(P)/reports/routed.png doc/images/mbf_part.png
 	cp $(T)/reports/routed.png doc/images/mbf_tile.png
 include eco/eco.mk
+
+# count, area and leakage of the spare cells of each level
+build/flow/%/reports/spares.txt: build/flow/%/final.odb flow/spare_report.tcl
+	@mkdir -p $(@D)
+	@CORNER=TT DESIGN=$* DATABASE=$< REPORT=$@ $(PNR_RUN) flow/spare_report.tcl > $(@D)/spares.log 2>&1 \
+	    || (tail -20 $(@D)/spares.log; exit 1)
+	@cat $@
+
+spare-report: build/flow/mbf_part/reports/spares.txt build/flow/mbf_tile/reports/spares.txt

@@ -182,6 +182,21 @@ while 1 {
 puts "spares: [llength $targets] groups, the farthest usable point\
     [format %.1f [expr {$farthest_distance / $dbu}]] um from a group"
 
+# A group inside a placement region joins the region's group, since the
+# legalizer keeps every other cell out of a region.
+proc region_group {x y} {
+    foreach group [$::block getGroups] {
+        set region [$group getRegion]
+        if {$region eq "NULL"} continue
+        foreach box [$region getBoundaries] {
+            if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                return $group
+            }
+        }
+    }
+    return ""
+}
+
 # the cells, laid out in two rows at each place
 set tie_low_net ""
 set scan_enable [[$block findBTerm scan_en] getNet]
@@ -191,6 +206,7 @@ set spares {}
 foreach target $targets {
     lassign $target group x y
     set tie_net [odb::dbNet_create $block "spare_${group}_tie_low"]
+    set region [region_group $x $y]
     set x_low $x
     set x_high $x
     foreach {name master_name} $spare_group {
@@ -229,6 +245,9 @@ foreach target $targets {
         }
         if {!$is_flop} {
             $inst setDoNotTouch 1
+        }
+        if {$region ne ""} {
+            $region addInst $inst
         }
         lappend spares $inst
     }
