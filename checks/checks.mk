@@ -10,12 +10,12 @@ CHECK_CASES := tests/cases/checks
 CHECK_PYTHON := python3
 
 .PHONY: prefetch-mutants test-prefetch-mutants prefetch-induction test-prefetch-induction own-checks scan-shift scan-shift-part scan-shift-tile xprop xprop-netlist targets flat-check flat-ir \
-        test-own-checks test-scan-shift test-xprop test-targets test-flat-check test-flat-ir
+        spare-check test-own-checks test-scan-shift test-xprop test-targets test-flat-check test-flat-ir test-spare-check
 
 # Every check runs even when an earlier one fails.
 own-checks:
 	@status=0; \
-	for check in scan-shift xprop targets flat-check flat-ir; do \
+	for check in scan-shift xprop targets flat-check flat-ir spare-check; do \
 	    $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$check || status=1; \
 	done; \
 	exit $$status
@@ -73,10 +73,22 @@ flat-ir:
 	    --part-signoff $(FLAT_IR_PART_SIGNOFF) --tile-signoff $(FLAT_IR_TILE_SIGNOFF) --macro-load $(FLAT_IR_MACROS) --out $(CHECKS)/flat_ir --pnr '$(CHECK_PNR)' > $(FLAT_IR_REPORT); \
 	    status=$$?; cat $(FLAT_IR_REPORT); exit $$status
 
+# spare groups and output port buffers of both routed levels
+spare-check:
+	@mkdir -p $(CHECKS)/spares
+	@status=0; \
+	for level in mbf_part:$(CHECK_PART) mbf_tile:$(CHECK_TILE); do \
+	    design=$${level%%:*}; \
+	    $(CHECK_PYTHON) checks/spare_check.py --level $$design --def $${level#*:}/final.def \
+	        > $(CHECKS)/spares/$$design.txt || status=1; \
+	    cat $(CHECKS)/spares/$$design.txt; \
+	done; \
+	exit $$status
+
 # Each check must fail on its bad case. The cases are copied so that every
 # netlist is newer than its stitch record and every timing report newer
 # than the netlists, whatever times the checkout gave them.
-test-own-checks: test-scan-shift test-xprop test-targets test-flat-check
+test-own-checks: test-scan-shift test-xprop test-targets test-flat-check test-spare-check
 
 test-scan-shift:
 	@rm -rf $(CHECKS)/cases/scan_shift && mkdir -p $(CHECKS)/cases/scan_shift/mbf_part
@@ -114,6 +126,30 @@ test-flat-check:
 	    --tile-dir $(CHECKS)/cases/flat_timing/mbf_tile; \
 	then echo "flat timing check passed negative slack"; exit 1; \
 	else echo "flat timing check failed as expected"; fi
+
+# The spare check must pass the partition's layout and fail two copies of
+# it, one without the group at the south pins and one with a spare flop on
+# a clock gate's output, each for that reason. The placed layout is the one
+# that CI builds, and it has no port buffers yet.
+SPARE_CASE_DEF ?= $(CHECK_PART)/4_place.def
+SPARE_CASE_FLAGS ?= --placed
+SPARE_CASES := $(CHECKS)/cases/spares
+test-spare-check:
+	@rm -rf $(SPARE_CASES) && mkdir -p $(SPARE_CASES)
+	@$(CHECK_PYTHON) checks/spare_check.py --level mbf_part --def $(SPARE_CASE_DEF) $(SPARE_CASE_FLAGS) > $(SPARE_CASES)/good.txt \
+	    || (cat $(SPARE_CASES)/good.txt; echo "spare check failed the good layout"; exit 1)
+	@$(CHECK_PYTHON) $(CHECK_CASES)/spares/bad_layouts.py --def $(SPARE_CASE_DEF) --group south \
+	    --flop spare_r0c00_flop0 --out $(SPARE_CASES)
+	@for case in missing_group:groups gated_flop:clock; do \
+	    name=$${case%%:*}; \
+	    if $(CHECK_PYTHON) checks/spare_check.py --level mbf_part --def $(SPARE_CASES)/$$name.def $(SPARE_CASE_FLAGS) \
+	        > $(SPARE_CASES)/$$name.txt; \
+	    then echo "spare check passed $$name.def"; exit 1; fi; \
+	    grep "^FAIL" $(SPARE_CASES)/$$name.txt; \
+	    grep -q "^FAIL $${case#*:}:" $(SPARE_CASES)/$$name.txt \
+	        || { echo "spare check failed $$name.def for another reason"; exit 1; }; \
+	done; \
+	echo "spare check failed as expected"
 
 # A tile fed only at the ends of its M9 straps must fail. This case needs
 # the routed layouts and both sign-off runs, so it runs after make signoff
