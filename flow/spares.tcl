@@ -156,8 +156,9 @@ for {set row 0} {$row < $grid_rows} {incr row} {
 }
 
 # Area outside the grid, such as a thin strip of rows, gets more groups at
-# its farthest point until all of it is within reach.
-set reach [expr {$spare_reach * $dbu}]
+# its farthest point until all of it is within reach. One raster step of
+# the reach is kept back for the legalizer's moves.
+set reach [expr {($spare_reach - $spare_raster) * $dbu}]
 set extra 0
 while 1 {
     set farthest ""
@@ -202,18 +203,31 @@ set tie_low_net ""
 set scan_enable [[$block findBTerm scan_en] getNet]
 set clock [[$block findBTerm clk] getNet]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+# Each group is centred on its place, logic in the lower row and the flops
+# and ties in the upper one.
+set logic_width 0
+set upper_width 0
+foreach {name master_name} $spare_group {
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "spares: no master $master_name"
+    }
+    if {[$master isSequential] || [string match TIE* $master_name]} {
+        incr upper_width [$master getWidth]
+    } else {
+        incr logic_width [$master getWidth]
+    }
+}
 set spares {}
 foreach target $targets {
     lassign $target group x y
     set tie_net [odb::dbNet_create $block "spare_${group}_tie_low"]
     set region [region_group $x $y]
-    set x_low $x
-    set x_high $x
+    set x_low [expr {$x - $logic_width / 2}]
+    set x_high [expr {$x - $upper_width / 2}]
+    set y [expr {$y - $row_height / 2}]
     foreach {name master_name} $spare_group {
         set master [$db findMaster $master_name]
-        if {$master eq "NULL"} {
-            error "spares: no master $master_name"
-        }
         set inst [odb::dbInst_create $block $master "spare_${group}_$name"]
         set is_flop [expr {[$inst findITerm SI] ne "NULL"}]
         if {$is_flop || [string match TIE* $master_name]} {
