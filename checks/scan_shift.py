@@ -34,12 +34,12 @@ def first_port(design):
     return int(match.group(1))
 
 
-def expected_chains(level, part_dir, tile_dir, part_record):
+def expected_chains(level, part_dir, tile_dir, part_record, tile_record):
     part = stitch_record(part_dir, part_record)
     if level == "part":
         start = first_port("mbf_part")
         return {start + chain: length for chain, length in enumerate(part)}
-    tile = stitch_record(tile_dir)
+    tile = stitch_record(tile_dir, tile_record)
     chains = {}
     for partition in range(4):
         for chain, length in enumerate(part):
@@ -91,6 +91,7 @@ def main():
     parser.add_argument("--part-dir", default="build/flow/mbf_part")
     parser.add_argument("--tile-dir", default="build/flow/mbf_tile")
     parser.add_argument("--part-record", help="the partition's stitch record, if not its placement log")
+    parser.add_argument("--tile-record", help="the tile's stitch record, if not its placement log")
     parser.add_argument("--out", required=True)
     parser.add_argument("--simulator", required=True, help="command line with {files} and {top}")
     parser.add_argument("--timeout", type=int, default=1200)
@@ -103,7 +104,8 @@ def main():
 
     try:
         part_record = ROOT / args.part_record if args.part_record else None
-        chains = expected_chains(args.level, part_dir, tile_dir, part_record)
+        tile_record = ROOT / args.tile_record if args.tile_record else None
+        chains = expected_chains(args.level, part_dir, tile_dir, part_record, tile_record)
         netlists = [part_dir / "final.v"] + ([tile_dir / "final.v"] if args.level == "tile" else [])
         files = cell_models(netlists, out_dir)
         files += [str(ROOT / "rtl/models/fakeregfile_64x64.sv"), str(ROOT / "rtl/models/fakeram_256x128.sv")]
