@@ -138,9 +138,12 @@ set width [expr {double($x1 - $x0) / $dbu}]
 set height [expr {double($y1 - $y0) / $dbu}]
 set group_size [expr {[llength $spare_group] / 2}]
 set by_share [expr {int(ceil($spare_share * $spare_planned_instances / $group_size))}]
-set grid_rows [expr {max(1, int(ceil($height / ($spare_reach * sqrt(2)))))}]
+# The legalizer moves a group's centre by a fraction of a um, so the
+# grid and the fill below aim that margin inside the reach.
+set aim [expr {$spare_reach - $spare_reach_margin}]
+set grid_rows [expr {max(1, int(ceil($height / ($aim * sqrt(2)))))}]
 set half_row [expr {$height / $grid_rows / 2}]
-set grid_columns [expr {max(1, int(ceil($width / (2 * sqrt($spare_reach ** 2 - $half_row ** 2)))))}]
+set grid_columns [expr {max(1, int(ceil($width / (2 * sqrt($aim ** 2 - $half_row ** 2)))))}]
 set by_grid [expr {$grid_rows * $grid_columns}]
 if {$by_share > $by_grid} {
     set grid_rows [expr {max($grid_rows, int(round(sqrt($by_share * $height / $width))))}]
@@ -156,9 +159,8 @@ for {set row 0} {$row < $grid_rows} {incr row} {
 }
 
 # Area outside the grid, such as a thin strip of rows, gets more groups at
-# its farthest point until all of it is within reach. One raster step of
-# the reach is kept back for the legalizer's moves.
-set reach [expr {($spare_reach - $spare_raster) * $dbu}]
+# its farthest point until all of it is within reach.
+set reach [expr {$aim * $dbu}]
 set extra 0
 while 1 {
     set farthest ""

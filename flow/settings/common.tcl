@@ -96,5 +96,6 @@ set spare_group {
 # grid with no standard-cell point farther than the reach (um) from a group
 set spare_share 0.01
 set spare_reach 40.0
+set spare_reach_margin 1.0
 set spare_raster 2.0
 set spare_bank_inset 1.5
