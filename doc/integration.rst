@@ -11,8 +11,13 @@ Hand-off views
 
 ``make handoff`` writes the views of both levels into ``build/handoff/``.
 The tile's views are the chip's; the partition's are there so that the tile
-can be rebuilt or re-timed flat. Release 1.1 holds the dead-element mask in
-the RTL of both levels, and has no separate ECO views.
+can be rebuilt or re-timed flat. Release 1.2 has a base and a changed tile.
+The base (both levels with spare cells) is in ``build/handoff/mbf_part`` and
+``build/handoff/mbf_tile``. The changed tile, the base after the metal-only
+change that adds the frame sequence bit, is written by ``make eco-handoff``
+into ``build/handoff/eco/mbf_tile``, and its flat timing by ``make
+eco-flat-timing``. Its partition is the base partition. The changed tile is
+the one that the chip takes.
 
 .. list-table::
    :header-rows: 1
@@ -144,3 +149,49 @@ mask elements in a running system:
 
 The chip's test program can check a mask on the uplink: a subarray whose
 elements are all masked gives sample words of value 0.
+
+
+Spare cells and metal-only changes
+----------------------------------
+
+Both levels carry groups of 16 spare cells in their base layers (the plan's
+section Spare cells gives the group and the placement rule). The groups are
+named ``spare_<group>_<cell>``, with the cells ``inv0``, ``inv1``, ``buf``,
+``nand2``, ``nor2``, ``and2``, ``or2``, ``xor2``, ``xnor2``, ``ao21``,
+``aoi22``, ``oai22``, ``flop0``, ``flop1``, ``tielo`` and ``tiehi``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Level
+     - Groups
+     - Places
+   * - ``mbf_part``
+     - @PART_GROUPS@
+     - A 7 x 3 grid (``r0c00`` to ``r2c06``), one group beside the
+       front-end pins of each slice (``fe0`` to ``fe3``) and one at the
+       south pins (``south``).
+   * - ``mbf_tile``
+     - @TILE_GROUPS@
+     - A grid of two rows over the band (``r0c00`` to ``r1c10``), one group
+       in the pin-buffer strip above each partition's front-end pins
+       (``fe0`` to ``fe3``), one at the link pins (``link``), and groups
+       where the strip and the macros' edges are out of the grid's reach
+       (``fillNN``).
+
+Logic spares have their inputs on the group's tie-low cell and their
+outputs open, and are fixed and ``dont_touch``. The spare flops are scan
+flops on the free-running clock tree, in the scan chains, with D tied low.
+Each level's spare report (``make spare-report``) gives the count, area and
+leakage, and ``make spare-check`` lists every group and each spare flop's
+clock driver.
+
+A metal-only change is made on the routed base by a script of its own,
+which wires spare cells from nets that it finds through the registers that
+own them and routes only the nets whose pins changed. Its sign-off
+configuration freezes the base layers, ports, pins, pin order, outline and
+clock tree, and proves the result equal to the new RTL's synthesis (plan,
+section Metal-only changes). The frame sequence bit of release 1.2 used one
+spare flop and five gates of the ``link`` group of the tile, and bit 16's
+own register, whose D was tied low in the base.

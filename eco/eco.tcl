@@ -1,6 +1,6 @@
 # Frame sequence bit as a metal-only change of the routed base tile. The
-# new logic is made of spare cells of the group beside the link pins, and
-# only the nets whose pins change are routed again.
+# new logic is made of spare cells of one group, and only the nets whose
+# pins change are routed again.
 source flow/open.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_extraction_rules_file $rc_rules
@@ -82,25 +82,6 @@ proc nearest_net {net x y} {
     return $best
 }
 
-# the spare group beside the link pins
-set group link
-proc spare {name} {
-    set inst [$::block findInst "spare_${::group}_$name"]
-    if {$inst eq "NULL"} {
-        error "eco: no spare $name in group $::group"
-    }
-    return $inst
-}
-set sum_x 0
-set sum_y 0
-foreach name {flop0 flop1} {
-    lassign [[spare $name] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-}
-set group_x [expr {$sum_x / 2}]
-set group_y [expr {$sum_y / 2}]
-
 # source nets: the frame start, the uplink reset and the word-valid
 # condition, found from the registers that own them
 lassign [register {u_framer/wait_q[4]}] start_reg start_pin start_polarity
@@ -109,6 +90,54 @@ lassign [register {u_framer/ul_data[19]}] valid_reg valid_pin valid_polarity
 if {$start_polarity ne "inverted" || $reset_polarity ne "inverted"} {
     error "eco: the start and reset registers were expected to give their complement"
 }
+set valid [[$valid_reg findITerm D] getNet]
+
+# Bit 16 keeps its own register in the base (synthesis keeps every
+# register of the RTL), with D on a tie cell and QN through an inverter to
+# its port buffer. The change loads that register.
+lassign [register {u_framer/ul_data[16]}] bit_reg bit_pin bit_polarity
+if {$bit_pin ne "QN" || $bit_polarity ne "inverted"} {
+    error "eco: ul_data\[16\] was expected on an inverting register output"
+}
+set bit_tie [[$bit_reg findITerm D] getNet]
+
+# The spare group nearest to the registers that the new logic joins. The
+# uplink registers stand at the far edge of the link region, 30 um from the
+# link pins and their group, and the word-valid path has the least slack.
+set sum_x 0
+set sum_y 0
+foreach inst [list $start_reg $reset_reg $valid_reg $bit_reg] {
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+}
+set logic_x [expr {$sum_x / 4}]
+set logic_y [expr {$sum_y / 4}]
+set group ""
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_(.+)_flop0$} [$inst getName] -> name]} continue
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $logic_x) + abs($y - $logic_y)}]
+    if {$group eq "" || $distance < $group_distance} {
+        set group $name
+        set group_x $x
+        set group_y $y
+        set group_distance $distance
+    }
+}
+if {$group eq ""} {
+    error "eco: no spare group found"
+}
+puts "eco: spare group $group, [format %.1f [ord::dbu_to_microns $group_distance]] um from the registers' centre"
+proc spare {name} {
+    set inst [$::block findInst "spare_${::group}_$name"]
+    if {$inst eq "NULL"} {
+        error "eco: no spare $name in group $::group"
+    }
+    return $inst
+}
+
+# the source nets, each taken where it is driven nearest to the group
 set start_n [nearest_net [[$start_reg findITerm $start_pin] getNet] $group_x $group_y]
 set reset_q_n [nearest_net [[$reset_reg findITerm $reset_pin] getNet] $group_x $group_y]
 # rst_n is taken behind its port buffer, which stays the port's one load
@@ -125,18 +154,8 @@ foreach candidate [lrange [buffered_nets $reset_port_net] 1 end] {
 if {$reset_port eq ""} {
     error "eco: rst_n has no port buffer"
 }
-set valid [[$valid_reg findITerm D] getNet]
 puts "eco: start (inverted) [$start_n getName], rst_n_q (inverted) [$reset_q_n getName],\
     rst_n [$reset_port getName], word valid [$valid getName]"
-
-# Bit 16 keeps its own register in the base (synthesis keeps every
-# register of the RTL), with D on a tie cell and QN through an inverter to
-# its port buffer. The change loads that register.
-lassign [register {u_framer/ul_data[16]}] bit_reg bit_pin bit_polarity
-if {$bit_pin ne "QN" || $bit_polarity ne "inverted"} {
-    error "eco: ul_data\[16\] was expected on an inverting register output"
-}
-set bit_tie [[$bit_reg findITerm D] getNet]
 
 foreach corner $corners {
     read_spef -corner $corner [string map [list @CORNER@ $corner] $::env(SPEF)]
