@@ -104,8 +104,15 @@ $(ET)/flat/flat.%.metrics: $(P)/final.odb $(ET)/final.odb flow/flat_timing.tcl c
 	@MODE=$* PART_DIR=$(P) TILE_DIR=$(ET) REPORT=$(ET)/flat/flat.$* \
 	    $(PNR_RUN) flow/flat_timing.tcl > $(ET)/flat/flat.$*.log 2>&1 || (tail -20 $(ET)/flat/flat.$*.log; exit 1)
 
+# cells and nets that the change altered, against the base layout
+$(ET)/reports/eco.txt: $(ET)/final.def $(T)/final.def eco/eco_report.py
+	@mkdir -p $(@D)
+	@$(PYTHON) eco/eco_report.py --base $(T)/final.def --changed $(ET)/final.def > $@ || (cat $@; exit 1)
+	@cat $@
+
 eco-synth: $(ET)/1_synth.v
 eco-tile: $(ET)/final.gds $(foreach mode,$(MODES),$(ET)/reports/final.$(mode).metrics) $(ET)/reports/clock.rpt \
+    $(ET)/reports/eco.txt \
     $(ET)/views/$(TILE).lef $(ET)/views/$(TILE)_SS.lib $(ET)/views/$(TILE)_TT.lib $(ET)/views/$(TILE)_FF.lib \
     $(ET)/1_synth.v $(ECO_BUILD)/$(TILE).json
 
