@@ -49,6 +49,13 @@ the specification states them. The front-end file is indexed by the sample
 number modulo its length, and the sample number restarts at 0 after every
 reset.
 
+Bit 16 of a sample word is the frame sequence bit. After each epoch's lines
+are modelled, the epoch's frames are numbered in the order in which they
+are sent, from 0 at its reset and across line boundaries, and every word of
+frame k gets k mod 2. A partial window is never a frame, and a frame cut by
+a reset keeps the words sent before it. ``TileModel(...,
+frame_sequence=False)`` gives the base function, in which bit 16 is 0.
+
 Cross-check against a bench trace
 ---------------------------------
 
@@ -87,7 +94,9 @@ is also a failure. ``--lanes 16`` selects the LANES = 16 timing and
 ``--expected FILE`` writes the model's uplink words as ``UL`` records. A
 run whose front-end vectors are not known can be checked with
 ``--flags-only``, which compares which cycles carry sample words and their
-bits 19 to 16, but not the samples.
+bits 19 to 16, but not the samples. The model gives the frame sequence bit
+unless ``--base`` is given, which a trace of the testbench compiled without
+``MBF_FRAME_SEQ`` needs.
 
 Workload
 --------
@@ -268,9 +277,13 @@ in ``tb/``.
        (rp[n] + d[n] = W0 + N n, limits, clamps), accumulator against the
        rule with leak, saturation and enable, CIC against the FIR,
        focus-table groups, downlink decoding of malformed packets, line
-       timing, the partition model against the tile model.
+       timing, the partition model against the tile model, the frame
+       sequence bit across lines stopped after 4 and 3 frames and across a
+       reset in frame 2, and the base function.
      - A leak term applied at leak shift 0 (a - a, not 0): ``1023 != 8191
-       : control 0x7ff0 update 999``.
+       : control 0x7ff0 update 999``. The frame count restarted on each
+       line: ``[(1356, 0), (1442, 0), (1516, 0)] != [(1356, 0), (1442, 0),
+       (1516, 1)]``.
    * - ``delay_engine``
      - ``mbf_delay_engine`` at LANES = 32 and 16 on the same cases: every
        step count and delay of 34 cases equal to the model, among them a
@@ -395,9 +408,13 @@ idle``) and on a line that does not parse.
    * - ``macro_hold``
      - 1,824 idle cycles held, 144 reads and 1,476 writes checked.
    * - cross-check, workload run of the tile testbench
-     - ``MATCH 13639 words compared, 11911 sample words``.
+     - ``MATCH 12039 words compared, 10311 sample words``, with the frame
+       sequence bit on the changed framer and with ``--base`` on the base
+       framer.
    * - cross-check, other runs of the tile testbench
-     - The runs rates, delays, linestart, latency, downlink, reset, fill,
-       config and random use the testbench's own front-end data, so only
-       their word timing and flags were compared (``--flags-only``). All
-       match, 2,061 to 11,799 words a run.
+     - Every run but latency with ``+fe_file``, so that all 20 bits are
+       compared, and latency with ``--flags-only``, in both functions as
+       above. All match, 2,061 to 8,824 words a run. Each trace compared
+       with the other function's model fails at the first frame with bit
+       16 set (``MISMATCH in cycle 1672: expected sample 0x006e (word 0),
+       trace has sample 0x006e (sequence bit, word 0)``).

@@ -298,6 +298,18 @@ def uplink_word(sample, word_index, first_frame):
     return word
 
 
+def number_frames(words):
+    """Sets bit 16 of every word of frame k to k mod 2, with the frames of words taken in cycle order."""
+    frame = -1
+    for cycle in sorted(words):
+        if words[cycle] >> 18 & 1:
+            frame += 1
+        if frame < 0:
+            raise ModelError(f"sample word in cycle {cycle} before the first word 0")
+        words[cycle] = words[cycle] & ~(1 << 16) | (frame & 1) << 16
+    return words
+
+
 # downlink
 
 class Packet:
@@ -367,10 +379,11 @@ class TileModel:
 
     The front end is either an array of samples (sample i of every epoch is
     row i modulo its length) or, with by_cycle, a dict from the cycle in
-    which a vector is presented to the 256-bit vector.
+    which a vector is presented to the 256-bit vector. With frame_sequence
+    false, bit 16 stays 0 as in the base function.
     """
 
-    def __init__(self, fe_bits=None, lanes=32, wrap=True, by_cycle=None):
+    def __init__(self, fe_bits=None, lanes=32, wrap=True, by_cycle=None, frame_sequence=True):
         self.fe_bits = None if fe_bits is None else np.asarray(fe_bits, dtype=bool)
         self.by_cycle = by_cycle
         self.lanes = lanes
@@ -380,6 +393,7 @@ class TileModel:
         self.bus_entries = []
         self.word_source = {}
         self.epoch_bits = self.fe_bits
+        self.frame_sequence = frame_sequence
 
     def select_samples(self, t0):
         if self.by_cycle is None:
@@ -490,6 +504,10 @@ class TileModel:
                     control = Control(value)
             masks = [active_mask(entries, commit) for entries in mask_entries]
             words.update(self.run_line(loads[start][0], line, t0, commit, stop, control, last_out, masks))
+
+        # frame sequence bit, counted from the epoch's reset across lines
+        if self.frame_sequence:
+            number_frames(words)
         return words
 
     def run_line(self, words_of_line, line, t0, commit, stop, control, last_out, masks=None):

@@ -157,6 +157,21 @@ module mbf_tile_tb;
   int count_frames;
   int count_masked;
 
+  // frame sequence: frames scheduled since reset, and the cases that the sent words reached
+  int frames_scheduled;
+  int frames_sent;
+  int frames_before_reset;
+  int frame_words_left;
+  int count_stop_odd;
+  int count_stop_even;
+  int count_stop_partial;
+  int count_start_odd;
+  int count_start_even;
+  int count_reset_in_frame;
+  int count_reset_first;
+  int count_idle_odd;
+  int count_idle_reset;
+
   // reporting
 
   function automatic void fail(string message);
@@ -203,6 +218,28 @@ module mbf_tile_tb;
     return history[sample % HISTORY][element];
   endfunction
 
+  // frame sequence cases, counted on the expected word of each cycle
+  function automatic void count_sequence_cases(bit [19:0] expected);
+    if (expected[18]) begin
+      if (expected[17] && frames_sent > 0) begin
+        if (frames_sent % 2 == 1)
+          count_start_odd++;
+        else
+          count_start_even++;
+      end
+      if (frames_sent == 0 && frames_before_reset % 2 == 1)
+        count_reset_first++;
+      frames_sent++;
+      frame_words_left = 15;
+    end else if (expected[19]) begin
+      frame_words_left--;
+    end else if (frames_sent > 0 && frames_sent % 2 == 0) begin
+      count_idle_odd++;
+    end else if (frames_sent == 0 && frames_before_reset > 0 && frames_before_reset % 2 == 0) begin
+      count_idle_reset++;
+    end
+  endfunction
+
   // output check, once per cycle
 
   function automatic void check_outputs();
@@ -215,6 +252,7 @@ module mbf_tile_tb;
       expected = uplink_expected[cycle];
       uplink_expected.delete(cycle);
     end
+    count_sequence_cases(expected);
     if ($isunknown(ul_data) || $isunknown(fe_phase) || $isunknown(scan_out)) begin
       unknowns++;
       if (unknowns <= 10)
@@ -336,9 +374,11 @@ module mbf_tile_tb;
       word = 20'h80000;
       word[18] = (s == 0);
       word[17] = (frame == 0);
+      word[16] = FRAME_SEQUENCE && frames_scheduled % 2 == 1;
       word[15:0] = output_value[23:8];
       uplink_expected[base + s] = word;
     end
+    frames_scheduled++;
   endfunction
 
   function automatic void update_line();
@@ -388,6 +428,20 @@ module mbf_tile_tb;
     if (running)
       decimate(sums, line_next - line_first_valid);
     line_next++;
+  endfunction
+
+  // a stopped line sends its whole frames, and the partial window is dropped uncounted
+  function automatic void count_stop();
+    int updates;
+    updates = line_next - line_first_valid;
+    if (updates <= 0)
+      return;
+    if (updates / 8 % 2 == 1)
+      count_stop_odd++;
+    else if (updates >= 8)
+      count_stop_even++;
+    if (updates % 8 != 0)
+      count_stop_partial++;
   endfunction
 
   // the buffer holds an entry from two cycles after its packet up to the cycle before the port
@@ -497,6 +551,13 @@ module mbf_tile_tb;
     end
     line_running = 1'b0;
     sample_index = -1;
+    frames_scheduled = 0;
+    if (frame_words_left > 0)
+      count_reset_in_frame++;
+    frame_words_left = 0;
+    if (frames_sent > 0)
+      frames_before_reset = frames_sent;
+    frames_sent = 0;
     foreach (uplink_expected[at])
       if (at > cycle)
         pending.push_back(at);
@@ -515,10 +576,12 @@ module mbf_tile_tb;
     if (load_pending && cycle == load_commit)
       commit_line();
     if (line_running && cycle == line_commit + 2 * NOMINAL * line_next + 2 * NOMINAL - 1) begin
-      if (cycle < line_stop)
+      if (cycle < line_stop) begin
         update_line();
-      else
+      end else begin
         line_running = 1'b0;
+        count_stop();
+      end
     end
     if (!reset_value) begin
       model_reset();
@@ -829,12 +892,26 @@ module mbf_tile_tb;
     wait_until(last + 8);
   endtask
 
+  // a run fails when a change of its stimulus loses a case that it is meant to reach
+  function automatic void require_case(int count, string name);
+    if (count == 0)
+      fail($sformatf("bench: the run reached no %s", name));
+  endfunction
+
   task automatic finish_run();
     drain();
     $display("FIGURE cycles %0d", cycle);
     $display("%s: %0d frames, %0d skips, %0d repeats, %0d across a slice, %0d clamped, %0d saturated, %0d masked",
              test_name, count_frames, count_skip, count_repeat, count_slice_skip, count_clamp, count_saturate,
              count_masked);
+    $display("%s: frame sequence: lines stopped after %0d odd and %0d even frame counts, %0d partial windows dropped",
+             test_name, count_stop_odd, count_stop_even, count_stop_partial);
+    $display("%s: frame sequence: %0d first frames of a line after an odd count and %0d after an even one",
+             test_name, count_start_odd, count_start_even);
+    $display("%s: frame sequence: %0d resets in mid-frame, %0d first frames after a reset that followed an odd count",
+             test_name, count_reset_in_frame, count_reset_first);
+    $display("%s: frame sequence: %0d idle words after a frame with bit 16 set, %0d after a reset that followed one",
+             test_name, count_idle_odd, count_idle_reset);
     $display("%s: %0d cycles, %0d lines, %0d uplink mismatches, %0d unknown outputs, %0d other errors",
              test_name, cycle, line_log.size(), mismatches, unknowns, errors);
     if (mismatches == 0 && unknowns == 0 && errors == 0) begin
@@ -1017,7 +1094,8 @@ module mbf_tile_tb;
     send_line(1);
     idle(300);
 
-    // the last frame of a stopped line is sent when its eighth sum was made before the stop
+    // the last frame of a stopped line is sent when its eighth sum was made before the stop,
+    // so these lines stop after 7, 5 and 4 frames
     send_line(0);
     commit = load_commit;
     target = commit + 2 * first_valid_for(origin_for(commit)) + 16 * 6 + 12;
@@ -1032,6 +1110,13 @@ module mbf_tile_tb;
     wait_until(target);
     send_line(0);
     idle(200);
+    drain();
+    require_case(count_stop_odd, "line stopped after an odd number of frames");
+    require_case(count_stop_even, "line stopped after an even number of frames");
+    require_case(count_stop_partial, "partial window of a stopped line");
+    require_case(count_start_odd, "first frame of a line after an odd number of frames");
+    require_case(count_start_even, "first frame of a line after an even number of frames");
+    require_case(count_idle_odd, "idle word after a frame with bit 16 set");
     finish_run();
   endtask
 
@@ -1111,9 +1196,10 @@ module mbf_tile_tb;
     if (first_frame < 0 || second_frame < 0) begin
       fail("identical lines: a line sent no frame");
     end else begin
+      // bit 16 counts the frames since reset, so it may differ between the two lines
       for (int k = 0; k < 160; k++) begin
         if (!uplink_observed.exists(first_frame + k) || !uplink_observed.exists(second_frame + k) ||
-            uplink_observed[first_frame + k] != uplink_observed[second_frame + k])
+            (uplink_observed[first_frame + k] ^ uplink_observed[second_frame + k]) & ~20'h10000)
           fail($sformatf("identical lines differ in word %0d", k));
         compared++;
       end
@@ -1268,7 +1354,7 @@ module mbf_tile_tb;
     send_line(0);
     wait_until(start + 24 + 32 + 40);
 
-    // one-cycle reset during a running line, a frame and a table write
+    // one-cycle reset during a running line, frame 3 and a table write
     push(9'h120);
     push({1'b0, 8'(word_address(1, 3))});
     for (int i = 0; i < 20; i++)
@@ -1280,7 +1366,8 @@ module mbf_tile_tb;
     send_line(1);
     wait_until(t0 + 1032 + 120);
 
-    // two-cycle reset during a burst with a configuration waiting, then a line start at t0
+    // two-cycle reset during a burst and frame 6 of the stopped line, with a configuration
+    // waiting, then a line start at t0
     start = cycle + 1;
     send_line(0);
     send_config(0, 'h7ff2);
@@ -1289,7 +1376,7 @@ module mbf_tile_tb;
     send_line(1);
     wait_until(t0 + 1032 + 150);
 
-    // long reset in the middle of a frame, then a configuration at t0
+    // long reset in the middle of frame 7, then a configuration at t0
     hold_reset(10);
     send_config(0, 'h4a53);
     idle(40);
@@ -1297,6 +1384,10 @@ module mbf_tile_tb;
     wait_until(t0 + 1032 + 100);
     send_line(1);
     idle(150);
+    drain();
+    require_case(count_reset_in_frame, "reset in mid-frame");
+    require_case(count_reset_first, "first frame after a reset that followed an odd number of frames");
+    require_case(count_idle_reset, "idle word after a reset that followed a frame with bit 16 set");
     finish_run();
   endtask
 
@@ -1571,6 +1662,19 @@ module mbf_tile_tb;
     count_saturate = 0;
     count_frames = 0;
     count_masked = 0;
+    frames_scheduled = 0;
+    frames_sent = 0;
+    frames_before_reset = 0;
+    frame_words_left = 0;
+    count_stop_odd = 0;
+    count_stop_even = 0;
+    count_stop_partial = 0;
+    count_start_odd = 0;
+    count_start_even = 0;
+    count_reset_in_frame = 0;
+    count_reset_first = 0;
+    count_idle_odd = 0;
+    count_idle_reset = 0;
     for (int p = 0; p < 4; p++) begin
       mask_pending[p] = '0;
       mask_active[p] = '0;

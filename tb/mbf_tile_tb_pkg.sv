@@ -11,6 +11,13 @@ package mbf_tile_tb_pkg;
   localparam int CONTROL_RESET = 'h5004;
   localparam int HOLD_OFF = 24;
 
+  // bit 16 of a sample word: the frame sequence bit, or 0 in the base function
+`ifdef MBF_FRAME_SEQ
+  localparam bit FRAME_SEQUENCE = 1'b1;
+`else
+  localparam bit FRAME_SEQUENCE = 1'b0;
+`endif
+
   localparam int TYPE_IDLE = 0;
   localparam int TYPE_CONFIG = 1;
   localparam int TYPE_TABLE = 2;

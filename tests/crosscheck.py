@@ -66,7 +66,7 @@ def read_trace(path, log):
 def describe(word):
     if not word:
         return "idle"
-    flags = [name for bit, name in ((17, "first frame"), (18, "word 0")) if word >> bit & 1]
+    flags = [name for bit, name in ((16, "sequence bit"), (17, "first frame"), (18, "word 0")) if word >> bit & 1]
     text = f"sample 0x{word & 0xFFFF:04x}"
     if not word >> 19 & 1:
         text = f"malformed 0x{word:05x}"
@@ -80,18 +80,21 @@ def main():
     parser.add_argument("--log", action="store_true", help="take the records out of a bench log")
     parser.add_argument("--flags-only", action="store_true",
                         help="without front-end data, compare only which words are sent and bits 19 to 16")
+    parser.add_argument("--base", action="store_true", help="bit 16 at 0, as in the base function")
     parser.add_argument("--lanes", type=int, default=32)
     parser.add_argument("--no-wrap", action="store_true", help="fail on a sample past the end of the file")
     parser.add_argument("--expected", help="write the model's uplink words to this file")
     arguments = parser.parse_args()
 
     downlink, uplink, resets, vectors, last = read_trace(arguments.trace, arguments.log)
+    sequence = not arguments.base
     if vectors:
-        tile = model.TileModel(lanes=arguments.lanes, by_cycle=vectors)
+        tile = model.TileModel(lanes=arguments.lanes, by_cycle=vectors, frame_sequence=sequence)
     elif arguments.fe:
-        tile = model.TileModel(read_front_end(arguments.fe), lanes=arguments.lanes, wrap=not arguments.no_wrap)
+        tile = model.TileModel(read_front_end(arguments.fe), lanes=arguments.lanes, wrap=not arguments.no_wrap,
+                               frame_sequence=sequence)
     elif arguments.flags_only:
-        tile = model.TileModel(np.zeros((1, 256), dtype=bool), lanes=arguments.lanes)
+        tile = model.TileModel(np.zeros((1, 256), dtype=bool), lanes=arguments.lanes, frame_sequence=sequence)
     else:
         print("no front-end data: give the vectors file or FE records in the trace")
         sys.exit(1)

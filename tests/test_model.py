@@ -177,7 +177,7 @@ class Downlink(unittest.TestCase):
         self.assertEqual(summary, [(1, 12, [0x34, 0x12]), (3, 22, []), (4, 63, [2] + [0] * 12)])
 
 
-class Tile(unittest.TestCase):
+class TileCase(unittest.TestCase):
     def setUp(self):
         rng = np.random.default_rng(6)
         self.fe = rng.integers(0, 2, (4096, 256)).astype(bool)
@@ -195,6 +195,8 @@ class Tile(unittest.TestCase):
             cycle += 50
         return cycle
 
+
+class Tile(TileCase):
     def test_frame_timing(self):
         symbols = {}
         cycle = self.write_line(symbols, 0, 3)
@@ -208,7 +210,8 @@ class Tile(unittest.TestCase):
         self.assertEqual(first, commit + 32)
         self.assertEqual(words[first] >> 16, 0xE)
         self.assertEqual([words[first + k] >> 16 for k in range(1, 16)], [0xA] * 15)
-        self.assertEqual(words[first + 16] >> 16, 0xC)
+        self.assertEqual(words[first + 16] >> 16, 0xD)
+        self.assertEqual([words[first + 16 + k] >> 16 for k in range(1, 16)], [0x9] * 15)
         self.assertEqual(len(words), 1700 - first + 1)
 
     def test_partition_ports(self):
@@ -341,6 +344,54 @@ class Tile(unittest.TestCase):
         tile = model.TileModel(self.fe)
         tile.run(symbols, set(), 200)
         self.assertEqual(tile.bus_entries, [(116, 2, 3, 5, int.from_bytes(bytes(range(1, 13)), "little"))])
+
+
+class FrameSequence(TileCase):
+    # line 0 starts in 1300 and commits in 1324, its frame m starts in 1356 + 16 m
+    def setUp(self):
+        super().setUp()
+        self.symbols = {}
+        self.write_line(self.symbols, 0, 0)
+        self.symbols[1300] = 0x130
+
+    def frames(self, words):
+        starts = sorted(c for c, w in words.items() if w >> 18 & 1)
+        for start in starts:
+            bits = {words[start + k] >> 16 & 1 for k in range(16) if start + k in words}
+            self.assertEqual(len(bits), 1, f"bit 16 changes inside the frame of cycle {start}")
+        return [(start, words[start] >> 17 & 1, words[start] >> 16 & 1) for start in starts]
+
+    def test_across_lines(self):
+        # lines stopped after 4 and 3 frames, each with a partial window
+        self.symbols[1386] = 0x130
+        self.symbols[1460] = 0x130
+        words = model.TileModel(self.fe).run(self.symbols, set(), 1700)
+        frames = self.frames(words)
+        self.assertEqual([start for start, _, _ in frames][:8], [1356, 1372, 1388, 1404, 1442, 1458, 1474, 1516])
+        self.assertEqual([(start, bit) for start, line_first, bit in frames if line_first],
+                         [(1356, 0), (1442, 0), (1516, 1)])
+        self.assertEqual([bit for _, _, bit in frames], [k % 2 for k in range(len(frames))])
+        self.assertTrue(all(words.get(c, 0) == 0 for c in list(range(1420, 1442)) + list(range(1490, 1516))))
+
+    def test_reset_in_frame(self):
+        # the reset cuts frame 2, after three frame starts
+        reset = {1395, 1396}
+        start = 1397
+        self.symbols[start + 1300] = 0x130
+        words = model.TileModel(self.fe).run(self.symbols, reset, start + 1420)
+        self.assertEqual(max(c for c in words if c < start), 1395)
+        after = self.frames({c: w for c, w in words.items() if c >= start})
+        self.assertEqual(after[0][:2], (start + 1356, 1))
+        self.assertEqual([bit for _, _, bit in after], [k % 2 for k in range(len(after))])
+
+    def test_base_function(self):
+        self.symbols[1370] = 0x130
+        reset = {1500}
+        sequence = model.TileModel(self.fe).run(self.symbols, reset, 1700)
+        base = model.TileModel(self.fe, frame_sequence=False).run(self.symbols, reset, 1700)
+        self.assertTrue(any(w >> 16 & 1 for w in sequence.values()))
+        self.assertTrue(all(w >> 16 & 1 == 0 for w in base.values()))
+        self.assertEqual(base, {c: w & ~(1 << 16) for c, w in sequence.items()})
 
 
 class Partition(unittest.TestCase):
