@@ -127,9 +127,10 @@ test-flat-check:
 	then echo "flat timing check passed negative slack"; exit 1; \
 	else echo "flat timing check failed as expected"; fi
 
-# The spare check must pass the partition's layout and fail two copies of
-# it, one without the group at the south pins and one with a spare flop on
-# a clock gate's output, each for that reason. The placed layout is the one
+# The spare check must pass the partition's layout and fail three copies of
+# it, one without the group at the south pins, one with a spare flop on a
+# clock gate's output and one without the three groups nearest its south-west
+# corner, each for that reason. The placed layout is the one
 # that CI builds, and it has no port buffers yet.
 SPARE_CASE_DEF ?= $(CHECK_PART)/4_place.def
 SPARE_CASE_FLAGS ?= --placed
@@ -139,8 +140,8 @@ test-spare-check:
 	@$(CHECK_PYTHON) checks/spare_check.py --level mbf_part --def $(SPARE_CASE_DEF) $(SPARE_CASE_FLAGS) > $(SPARE_CASES)/good.txt \
 	    || (cat $(SPARE_CASES)/good.txt; echo "spare check failed the good layout"; exit 1)
 	@$(CHECK_PYTHON) $(CHECK_CASES)/spares/bad_layouts.py --def $(SPARE_CASE_DEF) --group south \
-	    --flop spare_r0c00_flop0 --out $(SPARE_CASES)
-	@for case in missing_group:groups gated_flop:clock; do \
+	    --flop spare_r0c00_flop0 --corner r0c00 r0c01 r1c00 --out $(SPARE_CASES)
+	@for case in missing_group:groups gated_flop:clock missing_corner:reach; do \
 	    name=$${case%%:*}; \
 	    if $(CHECK_PYTHON) checks/spare_check.py --level mbf_part --def $(SPARE_CASES)/$$name.def $(SPARE_CASE_FLAGS) \
 	        > $(SPARE_CASES)/$$name.txt; \

@@ -56,6 +56,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="layout", required=True, type=Path)
     parser.add_argument("--group", required=True)
+    parser.add_argument("--corner", nargs="+", default=[],
+                        help="groups taken out together, so that their corner is out of reach")
     parser.add_argument("--flop", required=True)
     parser.add_argument("--out", required=True, type=Path)
     arguments = parser.parse_args()
@@ -64,6 +66,11 @@ def main():
     arguments.out.mkdir(parents=True, exist_ok=True)
     (arguments.out / "missing_group.def").write_text(without_group(text, arguments.group))
     (arguments.out / "gated_flop.def").write_text(with_gated_flop(text, arguments.flop))
+    if arguments.corner:
+        corner = text
+        for group in arguments.corner:
+            corner = without_group(corner, group)
+        (arguments.out / "missing_corner.def").write_text(corner)
 
 
 if __name__ == "__main__":
