@@ -83,6 +83,15 @@ set clock_max_skew 25
 # register leaf. The gate moves up the tree until the pin is clocked no
 # later than the registers beside it.
 set memory_clock_lead 0
+# Register leaves and gated branches are trimmed toward the mean arrival
+# at SS and FF on extracted wires, then the spread itself, as in the top.
+# The builder balances gated branches coarsely: with the spares placed, the
+# write-buffer column gates came 40 ps after the earliest leaves.
+set clock_trim_registers 1
+set clock_trim_tolerance 8
+set clock_trim_tolerance_fast 8
+set clock_trim_swaps 300
+set clock_trim_largest 400
 set hold_margin 6
 
 # routing
