@@ -168,12 +168,12 @@ named ``spare_<group>_<cell>``, with the cells ``inv0``, ``inv1``, ``buf``,
      - Groups
      - Places
    * - ``mbf_part``
-     - @PART_GROUPS@
+     - 26 groups, 416 cells, 53.45 um2
      - A 7 x 3 grid (``r0c00`` to ``r2c06``), one group beside the
        front-end pins of each slice (``fe0`` to ``fe3``) and one at the
        south pins (``south``).
    * - ``mbf_tile``
-     - @TILE_GROUPS@
+     - 42 groups, 672 cells, 86.34 um2
      - A grid of two rows over the band (``r0c00`` to ``r1c10``), one group
        in the pin-buffer strip above each partition's front-end pins
        (``fe0`` to ``fe3``), one at the link pins (``link``), and groups
@@ -193,5 +193,8 @@ own them and routes only the nets whose pins changed. Its sign-off
 configuration freezes the base layers, ports, pins, pin order, outline and
 clock tree, and proves the result equal to the new RTL's synthesis (plan,
 section Metal-only changes). The frame sequence bit of release 1.2 used one
-spare flop and five gates of the ``link`` group of the tile, and bit 16's
-own register, whose D was tied low in the base.
+spare flop and five gates (XOR2, XNOR2, NAND2, NOR2, AND2) of the tile's
+group ``r0c05``, the group nearest to the uplink registers, and bit 16's own
+register, whose D was tied low in the base. Eleven nets were routed again.
+``make eco-tile`` writes the list of spares used and nets routed again to
+``build/eco/mbf_tile/reports/eco.txt``.

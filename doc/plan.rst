@@ -562,7 +562,9 @@ then a column pitch of at most 2 (40^2 - (h / 2r)^2)^0.5. The grid stage of
 ``flow/spares.tcl`` takes the larger count, places the grid's groups at the
 centres of its cells, and moves each to the nearest standard-cell site. Area
 that the grid does not cover, such as a thin strip of rows, gets further
-groups at its farthest point until every point is within 40 um of one. One
+groups at its farthest point until every point is within reach. The grid and
+this fill aim 1 um inside the 40 um, since the legalizer moves a group's
+centre by a fraction of a um. One
 more group sits beside each port bank, since port paths have the least slack
 and a change at a port must stay within its budget.
 
@@ -576,20 +578,28 @@ and a change at a port must stay within its budget.
    * - By share (1%)
      - 21 groups
      - 11 groups
-   * - By the 40 um grid
+   * - By the grid, aimed at 39 um
      - 6 groups (3 x 2 over 158 x 74 um)
-     - 20 groups (10 x 2 over the band under the partitions)
+     - 22 groups (11 x 2 over the band under the partitions)
    * - Grid used
-     - 7 x 3
-     - 10 x 2, and groups in the pin-buffer strip where the grid does not reach
+     - 7 x 3, 21 groups
+     - 11 x 2, 22 groups
    * - Port banks
-     - ``fe_data`` of each of the four slices, and the south pins
-     - ``fe_data`` above each partition (in the pin-buffer strip), and the
-       link pins at the centre of the south edge
+     - 5 groups: ``fe_data`` of each of the four slices, and the south pins
+     - 5 groups: ``fe_data`` above each partition (in the pin-buffer
+       strip), and the link pins at the centre of the south edge
+   * - Out of the grid's reach
+     - none
+     - 15 groups: the pin-buffer strip and the sides of the focus macros
+   * - Total
+     - 26 groups, 416 cells
+     - 42 groups, 672 cells
 
 The groups are inserted after the first global placement and before the
 scan chains are stitched. They stay fixed through the incremental placement,
-are legalized with the other cells, and are fixed again. Utilization at
+are legalized with the other cells, and are fixed again. A group inside a
+placement region (the top's link and column regions) joins that region's
+group, since the legalizer keeps every other cell out of a region. Utilization at
 freeze counts the design's cells as in release 1.1, and the spares' count,
 area and leakage are reported beside it.
 
