@@ -1,6 +1,3 @@
-# Frame sequence bit as a metal-only change of the routed base tile. The
-# new logic is made of spare cells of one group, and only the nets whose
-# pins change are routed again.
 source flow/open.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_extraction_rules_file $rc_rules

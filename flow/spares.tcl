@@ -1,8 +1,3 @@
-# Spare groups for metal-only changes, inserted after the first global
-# placement so that the scan stitch takes their flops by location. Logic
-# spares have their inputs on the group's tie-low cell and their outputs
-# open. The flops are clocked from clk, tied at D and left free for the
-# tree builder, which hangs them on the nearest leaf of the ungated tree.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDefUnits]
@@ -249,6 +244,8 @@ foreach target $targets {
                 }
                 continue
             }
+            # A spare flop is left free on clk itself, so that the tree
+            # builder hangs it on the nearest leaf of the ungated tree.
             if {$is_flop && $pin eq "CLK"} {
                 $iterm connect $clock
             } elseif {$is_flop && $pin eq "SE"} {
