@@ -5,14 +5,26 @@
 set block [ord::get_db_block]
 set band [ord::microns_to_dbu 5.0]
 
+# Spare flops lead each chain, in an order of their own. Stitched among
+# the others, a spare group far from any register (such as one in the
+# top's pin-buffer strip) put a long scan hop on the output net of a
+# functional flop: 240 ps of slew buffers on a parameter path to a
+# partition pin.
 set flops {}
+set spare_flops {}
 foreach inst [$block getInsts] {
     if {[$inst findITerm SI] eq "NULL"} continue
     lassign [$inst getLocation] x y
-    lappend flops [list $x $y $inst]
+    if {[string match spare_* [$inst getName]]} {
+        lappend spare_flops [list $x $y $inst]
+    } else {
+        lappend flops [list $x $y $inst]
+    }
 }
 set flops [lsort -integer -index 0 $flops]
+set spare_flops [lsort -integer -index 0 $spare_flops]
 set total [llength $flops]
+set spare_total [llength $spare_flops]
 if {$total < $scan_chain_count} {
     error "scan: only $total flops for $scan_chain_count chains"
 }
@@ -70,6 +82,9 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set middle [expr {[llength $members] / 2}]
     set order [concat [snake [lrange $members 0 [expr {$middle - 1}]] $band north] \
                       [snake [lrange $members $middle end] $band south]]
+    set spare_members [lrange $spare_flops [expr {$chain * $spare_total / $scan_chain_count}] \
+        [expr {($chain + 1) * $spare_total / $scan_chain_count - 1}]]
+    set order [concat [snake $spare_members $band north] $order]
 
     set port [expr {$scan_first_port + $chain}]
     set previous [port_net $block "scan_in\[$port\]"]
