@@ -27,7 +27,8 @@ def file_list(design, netlists, listing, monitors=True, extra=()):
     for path in files:
         if not (ROOT / path).is_file():
             raise CheckError(f"{path} is missing")
-    listing.write_text("\n".join(files) + "\n")
+    defines = [f"+define+{name}" for name in (design.get("defines") or []) + (bench.get("defines") or [])]
+    listing.write_text("\n".join(defines + files) + "\n")
     return listing
 
 
