@@ -320,3 +320,23 @@ file of its number.
      - 0
      - 5,199, 2,371
      - clean checkout of c9a192e: both SIGNOFF PASS with the release bars, GDS and figures equal to run 23's, every own check PASS, make signoff exit 0
+   * - 25
+     - part, tile, tile-eco
+     - sign-off
+     - +21.1, +47.6, +25.9
+     - 0
+     - +11.6, +7.4, +7.4
+     - 0
+     - 0
+     - 5,304, 2,495, 2,495
+     - spare groups in both base layers (region membership, centred groups, 1 um reach margin), clock trim in the partition (skew 49.2 to 21.5 ps), the frame sequence bit from spares on the routed tile: all three SIGNOFF PASS; own flat-timing check failed by 0.1 ps on a scan hop to a strip spare flop, release run of f163b67 stopped
+   * - 26
+     - part, tile, tile-eco
+     - sign-off
+     - +12.3, +41.9, +41.9
+     - 0
+     - +11.7, +4.2, +4.2
+     - 0
+     - 0
+     - 5,288, 2,505, 2,505
+     - spare flops lead the scan chains, source nets of the change by slack, own checks build the changed bench with its define: all three SIGNOFF PASS, every own check PASS on the base and the changed tile; frozen items unchanged, 12 nets rerouted
