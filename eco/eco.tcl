@@ -9,6 +9,10 @@ proc slack_line {label} {
         hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
 }
 
+foreach corner $corners {
+    read_spef -corner $corner [string map [list @CORNER@ $corner] $::env(SPEF)]
+}
+
 # registers by their source names, from the synthesis record of the base
 set record {}
 set file [open $::env(REGISTERS)]
@@ -31,50 +35,73 @@ proc register {source} {
     return [list $inst $pin $polarity]
 }
 
-# the nets that carry one signal: the given net and those behind
-# non-inverting buffers on it
-proc buffered_nets {net} {
-    set nets [list $net]
-    set pending [list $net]
+# the nets that carry one signal, each with its polarity against the given
+# net (1 for the same), through buffers and inverters
+proc signal_nets {net} {
+    set found [list [list $net 1]]
+    set seen [list $net]
+    set pending [list [list $net 1]]
     while {[llength $pending]} {
-        set current [lindex $pending 0]
+        lassign [lindex $pending 0] current polarity
         set pending [lrange $pending 1 end]
         foreach iterm [$current getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            if {![string match BUF* [[$inst getMaster] getName]]} continue
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master]} {
+                set next_polarity $polarity
+            } elseif {[string match INV* $master]} {
+                set next_polarity [expr {!$polarity}]
+            } else {
+                continue
+            }
             set next [[$inst findITerm Y] getNet]
-            if {$next ne "NULL" && $next ni $nets} {
-                lappend nets $next
-                lappend pending $next
+            if {$next ne "NULL" && $next ni $seen} {
+                lappend seen $next
+                lappend found [list $next $next_polarity]
+                lappend pending [list $next $next_polarity]
             }
         }
     }
-    return $nets
+    return $found
 }
 
-proc driver_point {net} {
+proc driver_pin {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
-            return [lrange [$iterm getAvgXY] 1 2]
+            return $iterm
         }
     }
-    foreach term [$net getBTerms] {
-        return [lrange [$term getFirstPinLocation] 1 2]
-    }
-    error "eco: net [$net getName] has no driver"
+    return ""
 }
 
-# of the nets that carry a signal, the one driven nearest to a point
-proc nearest_net {net x y} {
+# Of the nets that carry a signal in the polarity asked for, within reach
+# of the group, the one with the most setup slack at its driver. A new load
+# on a net that a critical path uses would slow that path: on the reset
+# register's own output, a scan flop's weak QN, it cost 21.7 ps.
+proc best_net {net polarity {skip 0}} {
     set best ""
-    foreach candidate [buffered_nets $net] {
-        lassign [driver_point $candidate] dx dy
-        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $candidate
+    foreach candidate [lrange [signal_nets $net] $skip end] {
+        lassign $candidate candidate_net candidate_polarity
+        if {$candidate_polarity != $polarity} continue
+        set driver [driver_pin $candidate_net]
+        if {$driver eq ""} continue
+        lassign [$driver getAvgXY] found x y
+        set distance [expr {abs($x - $::group_x) + abs($y - $::group_y)}]
+        if {$distance > 2 * [ord::microns_to_dbu $::spare_reach]} continue
+        set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+        set slack [get_property $pin slack_max]
+        if {![string is double -strict $slack]} {
+            set slack 1e9
+        }
+        if {$best eq "" || $slack > $best_slack || ($slack == $best_slack && $distance < $best_distance)} {
+            set best $candidate_net
+            set best_slack $slack
             set best_distance $distance
         }
+    }
+    if {$best eq ""} {
+        error "eco: no net of [$net getName] in reach of the group"
     }
     return $best
 }
@@ -134,29 +161,14 @@ proc spare {name} {
     return $inst
 }
 
-# the source nets, each taken where it is driven nearest to the group
-set start_n [nearest_net [[$start_reg findITerm $start_pin] getNet] $group_x $group_y]
-set reset_q_n [nearest_net [[$reset_reg findITerm $reset_pin] getNet] $group_x $group_y]
+# the source nets, each where a new load costs the least slack
+set start_n [best_net [[$start_reg findITerm $start_pin] getNet] 1]
+set reset_q_n [best_net [[$reset_reg findITerm $reset_pin] getNet] 1]
 # rst_n is taken behind its port buffer, which stays the port's one load
-set reset_port_net [[$block findBTerm rst_n] getNet]
-set reset_port ""
-foreach candidate [lrange [buffered_nets $reset_port_net] 1 end] {
-    lassign [driver_point $candidate] dx dy
-    set distance [expr {abs($dx - $group_x) + abs($dy - $group_y)}]
-    if {$reset_port eq "" || $distance < $reset_distance} {
-        set reset_port $candidate
-        set reset_distance $distance
-    }
-}
-if {$reset_port eq ""} {
-    error "eco: rst_n has no port buffer"
-}
+set reset_port [best_net [[$block findBTerm rst_n] getNet] 1 1]
 puts "eco: start (inverted) [$start_n getName], rst_n_q (inverted) [$reset_q_n getName],\
     rst_n [$reset_port getName], word valid [$valid getName]"
 
-foreach corner $corners {
-    read_spef -corner $corner [string map [list @CORNER@ $corner] $::env(SPEF)]
-}
 slack_line "eco: base"
 set touched [list $start_n $reset_q_n $reset_port $valid $bit_tie]
 
