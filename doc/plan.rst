@@ -620,10 +620,13 @@ on the base level's routed database, by a script of its own.
    base's script and settings. This netlist is the reference of the
    equivalence check.
 2. The logic is mapped by hand onto spare cells of the group nearest to the
-   nets it needs, from the spare group's functions. Each source net is found
+   registers that it joins, from the spare group's functions. Each source net is found
    from the register that owns it, through the synthesis register record of
-   the base, not by a generated net name. A signal that has a buffer tree is
-   taken from the net of that tree whose driver is nearest to the group.
+   the base, not by a generated net name. Of the nets that carry the signal
+   through buffers and inverters, within reach of the group, the one with
+   the most setup slack at its driver takes the new load, so that no
+   critical path slows. A register's own output is often a weak scan flop's
+   QN, where 2 fF cost 21.7 ps.
 3. The script disconnects the spares' inputs from their tie cell, connects
    them, and moves any port buffer's input. No cell is added, removed, moved
    or resized, fill included. The wires of every net whose pins changed are
