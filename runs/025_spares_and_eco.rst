@@ -112,8 +112,9 @@ net, which was removed.
 Found after these runs
 ----------------------
 
-A release run of f163b67 was started and stopped during the tile's sign-off,
-because two own checks of this build failed in the working tree:
+A release run of f163b67 was started and stopped after its flat timing,
+before the sign-off runs, because two own checks of this build failed in the
+working tree:
 
 * Flat timing of the base: the top's share of ``u_part0/prm_data[90]`` was
   424.1 ps of its 424 ps. The path ran from ``u_fanout0.prm_data[90]``

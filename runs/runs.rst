@@ -340,3 +340,13 @@ file of its number.
      - 0
      - 5,288, 2,505, 2,505
      - spare flops lead the scan chains, source nets of the change by slack, own checks build the changed bench with its define: all three SIGNOFF PASS, every own check PASS on the base and the changed tile; frozen items unchanged, 12 nets rerouted
+   * - 27
+     - part, tile, tile-eco
+     - release
+     - +12.3, +41.9, +41.9
+     - 0
+     - +11.7, +4.2, +4.2
+     - 0
+     - 0
+     - 5,288, 2,505, 2,505
+     - clean checkout of fd22ebc (release 1.2): all three SIGNOFF PASS with the release bars, layouts and figures equal to run 26's, every own check PASS on the base and the changed tile, make signoff exit 0 in 56 minutes
