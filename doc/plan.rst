@@ -475,6 +475,14 @@ with the registers beside it. A focus macro needs 50 ps of hold on each of its
 tree until the macro's clock pin leads the registers beside it by 25 ps, which
 its address inputs' setup slack pays for.
 
+The tree builder balances gated branches against free ones coarsely, so at
+both levels the routed tree is trimmed: each clock gate and register leaf
+buffer whose registers stand off the mean arrival by more than 8 ps at SS or
+at FF moves to another threshold, and a second pass narrows the spread of
+register arrivals at both corners by up to 300 further swaps. In the
+partition the trim took the register skew from 48.7 to 19.8 ps at SS in the
+flow with the spares placed (run 25 record).
+
 Every clock gate is an ICG cell behind one wrapper, with its test enable on
 ``scan_en``, so every gate is open in scan shift. A gate's enable is timed as
 a full-cycle path to the gate's setup. No register has an asynchronous reset.
@@ -548,8 +556,11 @@ tie-low cell and their outputs open, and they are placed fixed and kept from
 repair (``dont_touch``). The spare flops are left to the tree builder. Their
 clock pins are on ``clk`` when the tree is built, so each one joins the
 nearest leaf of the free-running tree and never a gated branch. Their D is
-tied low, their scan enable is ``scan_en``, and they are stitched into the
-scan chains by location with the other flops. A spare flop that a change puts
+tied low, their scan enable is ``scan_en``, and each scan chain starts
+with its share of them, stitched by location. Stitched among the other
+flops, a spare group far from any register, such as one in the top's
+pin-buffer strip, would put a long scan hop on the output of a functional
+flop (run 25 record). A spare flop that a change puts
 to use is therefore already clocked and tested, and neither the tree nor the
 chains change.
 
