@@ -135,3 +135,6 @@ $(HANDOFF_ECO):
 	@cp $< $@
 
 eco-handoff: $(HANDOFF_ECO)
+
+# make handoff writes the changed tile's views and both flat timings too
+handoff: eco-handoff eco-flat-timing flat-timing
