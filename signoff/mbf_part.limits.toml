@@ -16,10 +16,11 @@ top_supply_layer = "M6"
 [power]
 workload = "test=workload"
 
+# release 2.0, the 1.2 GHz grade (941 ps up to release 1.2)
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
-period_ns = 0.941
+period_ns = 0.833
 uncertainty_ns = [0.008, 0.028]
 
 [[timing.clock]]
