@@ -13,7 +13,7 @@ MODES := func shift
 
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: FORCE all ci-eco synth-part floorplan-part grid-part gplace-part place-part views-part \
+.PHONY: FORCE all synth-part floorplan-part grid-part gplace-part place-part views-part \
         cts-part groute-part route-part final-part \
         synth-tile floorplan-tile grid-tile gplace-tile place-tile views-tile \
         cts-tile groute-tile route-tile final-tile handoff flat-timing signoff \
@@ -234,7 +234,7 @@ final-tile: $(T)/final.gds $(T)/reports/final.txt
 views-tile: $(T)/views/$(TILE).lef $(T)/views/$(TILE)_SS.lib $(T)/views/$(TILE)_TT.lib $(T)/views/$(TILE)_FF.lib
 check-tile: $(T)/reports/checks.ok
 
-handoff: $(HANDOFF_$(PART)) $(HANDOFF_$(TILE))
+handoff: $(HANDOFF_$(PART)) $(HANDOFF_$(TILE)) flat-timing
 
 # flat timing of the tile, both levels as netlists with their own
 # parasitics, one session a mode
@@ -247,28 +247,25 @@ $(T)/flat/flat.%.metrics: $(P)/final.odb $(T)/final.odb flow/flat_timing.tcl con
 flat-timing: $(foreach mode,$(MODES),$(T)/flat/flat.$(mode).metrics)
 	@for mode in $(MODES); do echo "[$$mode]"; cat $(T)/flat/flat.$$mode.metrics $(T)/flat/flat.$$mode.boundary.rpt; done
 
-# Sign-off rebuilds both levels from the sources and makes the metal-only
-# change of the tile, judges the partition, then the base tile and the
-# changed tile side by side, which take the partition's run, and ends with
-# the project's own checks of the base and of the changed tile. A run of a
-# tile takes up to 15 GB. Every step after the builds runs even when an
-# earlier one fails, and the target fails at the end if any did.
-# SIGNOFF_FLAGS = --release applies the release bars.
+# Sign-off rebuilds both levels from the sources, judges the partition,
+# then the tile, which takes the partition's run, and ends with the
+# project's own checks. A run of the tile takes up to 15 GB. Every step
+# after the builds runs even when an earlier one fails, and the target
+# fails at the end if any did. SIGNOFF_FLAGS = --release applies the
+# release bars.
 SIGNOFF_RUN = signoff run
 SIGNOFF_JOBS = 6
 SIGNOFF_FLAGS =
-SIGNOFF_CONFIGS := $(PART) $(TILE) $(TILE)_eco
+SIGNOFF_CONFIGS := $(PART) $(TILE)
 .PHONY: $(addprefix signoff-,$(SIGNOFF_CONFIGS)) spare-report
 signoff:
-	rm -rf $(P) $(T) build/handoff $(ECO_BUILD)
+	rm -rf $(P) $(T) build/handoff
 	$(MAKE) --no-print-directory final-part final-tile handoff flat-timing spare-report
-	$(MAKE) --no-print-directory eco-tile eco-handoff eco-flat-timing
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-$(PART) || status=1; \
-	$(MAKE) --no-print-directory -k -j 2 signoff-$(TILE) signoff-$(TILE)_eco || status=1; \
+	$(MAKE) --no-print-directory signoff-$(TILE) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory test-flat-ir || status=1; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 
 $(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%:
@@ -277,15 +274,11 @@ $(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%:
 # CI on every landing: the function checks and coverage of both levels, the partition
 # through global placement with its checks and equivalence, the early
 # constraint checks of both levels, and the project's own tests
-ci: ci-function ci-eco ci-flow ci-early test-check-floorplan unit test-own-checks
+ci: ci-function ci-flow ci-early test-check-floorplan unit test-own-checks
 
 ci-function:
 	$(SIGNOFF_RUN) signoff/$(PART).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_$(PART)
 	$(SIGNOFF_RUN) signoff/$(TILE).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_$(TILE)
-
-# the patched sources of the frame sequence bit: their bench, mutants and coverage
-ci-eco: eco-design
-	$(SIGNOFF_RUN) signoff/$(TILE)_eco.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_$(TILE)_eco
 
 ci-early: $(P)/4_place.def $(T)/1_synth.v
 	$(SIGNOFF_RUN) signoff/$(PART).toml --early $(P)/4_place.def --out build/signoff/early_$(PART)
@@ -334,7 +327,6 @@ power-estimates: power-part-placed power-part-cts power-tile-placed power-tile-c
 doc-images: $(P)/reports/routed.png $(T)/reports/routed.png
 	cp $(P)/reports/routed.png doc/images/mbf_part.png
 	cp $(T)/reports/routed.png doc/images/mbf_tile.png
-include eco/eco.mk
 
 # count, area and leakage of the spare cells of each level
 build/flow/%/reports/spares.txt: build/flow/%/final.odb flow/spare_report.tcl

@@ -184,23 +184,3 @@ test-prefetch-induction:
 	status=$$?; \
 	if [ $$status -eq 1 ]; then echo "prefetch induction failed as expected"; \
 	else echo "prefetch induction ended with exit $$status on a mutant that changes the sums"; exit 1; fi
-
-# Own checks of the tile after the metal-only change: scan shift against
-# the base's stitch record, the four-state run and the bench targets on the
-# new RTL, flat timing and flat IR drop of the changed tile.
-ECO_TILE ?= build/eco/mbf_tile
-ECO_DESIGN ?= build/eco/mbf_tile.json
-ECO_CHECKS = $(CHECKS)/eco
-.PHONY: eco-own-checks
-eco-own-checks:
-	@status=0; \
-	$(CHECK_PYTHON) checks/scan_shift.py --level tile --part-dir $(CHECK_PART) --tile-dir $(ECO_TILE) \
-	    --tile-record $(CHECK_TILE)/4_place.log --out $(ECO_CHECKS)/scan_shift/tile \
-	    --simulator '$(CHECK_NETLIST_SIM)' || status=1; \
-	$(CHECK_PYTHON) checks/xprop.py --design $(ECO_DESIGN) --plusargs +test=fill --out $(ECO_CHECKS)/xprop \
-	    --simulator '$(CHECK_BENCH_SIM)' || status=1; \
-	$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) targets CHECKS=$(ECO_CHECKS) TARGETS_DESIGN=$(ECO_DESIGN) || status=1; \
-	$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) flat-check CHECK_TILE=$(ECO_TILE) || status=1; \
-	$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) flat-ir CHECKS=$(ECO_CHECKS) CHECK_TILE=$(ECO_TILE) \
-	    FLAT_IR_TILE_SIGNOFF=build/signoff/mbf_tile-eco || status=1; \
-	exit $$status

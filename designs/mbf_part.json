@@ -54,6 +54,9 @@
     "seconds": 25,
     "timescale": "1ns/1ps",
     "instance": "dut.u_part0",
+    "defines": [
+      "MBF_FRAME_SEQ"
+    ],
     "plusargs": [
       "+test=workload",
       "+test=rates",

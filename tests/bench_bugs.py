@@ -1,5 +1,5 @@
 """Deliberate test bugs of the frame sequence bit. Each case is a scratch copy
-of the sources with its patches, and its one bench run must fail on it."""
+of the sources with its patch, and its one bench run must fail on it."""
 
 import argparse
 import json
@@ -11,22 +11,20 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
 SOURCES = ("rtl", "tb", "tests", "model", "designs", "design.json")
-SEQUENCE_BENCH = "eco/bench.patch"
-SEQUENCE_RTL = "eco/rtl.patch"
 BUGS = "tests/cases/bench_seq"
 
-# name, patches in order, bench run
+# name, bench run
 CASES = [
-    ("line_restart", [SEQUENCE_BENCH, SEQUENCE_RTL, f"{BUGS}/line_restart.patch"], "+test=linestart"),
-    ("idle_hold", [SEQUENCE_BENCH, SEQUENCE_RTL, f"{BUGS}/idle_hold.patch"], "+test=linestart"),
-    ("gated_clock", [SEQUENCE_BENCH, SEQUENCE_RTL, f"{BUGS}/gated_clock.patch"], "+test=reset"),
-    ("reset_kept", [SEQUENCE_BENCH, SEQUENCE_RTL, f"{BUGS}/reset_kept.patch"], "+test=reset"),
-    ("base_framer", [SEQUENCE_BENCH], "+test=linestart"),
-    ("base_bench", [SEQUENCE_RTL], "+test=linestart"),
+    ("line_restart", "+test=linestart"),
+    ("idle_hold", "+test=linestart"),
+    ("gated_clock", "+test=reset"),
+    ("reset_kept", "+test=reset"),
+    ("base_framer", "+test=linestart"),
+    ("base_bench", "+test=linestart"),
 ]
 
 
-def prepare(name, patches, run, build):
+def prepare(name, run, build):
     folder = build / name
     source = folder / "src"
     shutil.rmtree(folder, ignore_errors=True)
@@ -36,14 +34,13 @@ def prepare(name, patches, run, build):
             shutil.copytree(ROOT / item, source / item, ignore=shutil.ignore_patterns("__pycache__"))
         else:
             shutil.copy(ROOT / item, source / item)
-    for patch in patches:
-        with open(ROOT / patch) as text:
-            subprocess.run(["patch", "-s", "-p1", "-d", str(source)], stdin=text, check=True)
+    with open(ROOT / BUGS / f"{name}.patch") as text:
+        subprocess.run(["patch", "-s", "-p1", "-d", str(source)], stdin=text, check=True)
 
     # design description of the copy with the one run, and a configuration that reads it
     description = folder / "mbf_tile.json"
     prefix = source.relative_to(ROOT)
-    subprocess.run([sys.executable, "eco/designs.py", str(source / "design.json"), "--prefix", str(prefix),
+    subprocess.run([sys.executable, "tests/designs.py", str(source / "design.json"), "--prefix", str(prefix),
                     "--out", str(description)], cwd=ROOT, check=True)
     design = json.loads(description.read_text())
     design["bench"]["plusargs"] = [run]
@@ -88,8 +85,8 @@ def main():
         return 1
     build = ROOT / arguments.build
     failed_to_fail = 0
-    for name, patches, run in chosen:
-        config = prepare(name, patches, run, build)
+    for name, run in chosen:
+        config = prepare(name, run, build)
         if not judge(name, config, arguments.cores):
             failed_to_fail += 1
     print(f"{len(chosen) - failed_to_fail} of {len(chosen)} deliberate bugs caught")
