@@ -1,4 +1,4 @@
 set mode func
-set clock_period 941
+set clock_period 833
 set scan_enable 0
 source constraints/mbf_part.sdc

@@ -55,12 +55,15 @@ set_input_delay {*}$outside -max [expr {$mode eq "func" ? 485 : $half}] [get_por
 set_input_delay {*}$outside -min $early_launch [get_ports fe_data*]
 
 # Parameter bus, phase and reset are launched by a top register in the band
-# under the partition. The top keeps 45% of the period for that path.
-set_input_delay {*}$outside -max [expr {$mode eq "func" ? 424 : $half}] $control
+# under the partition. The top's share of that path was 411 ps at 941 ps and
+# the partition's 257 ps, so of the 805 ps left at 833 ps the top keeps
+# 460 ps and the partition 345 ps, each side with at least 42 ps to spare.
+set_input_delay {*}$outside -max [expr {$mode eq "func" ? 460 : $half}] $control
 set_input_delay {*}$outside -min $early_launch $control
 
-# Subarray sums are captured by a top register under the partition, again
-# with 45% of the period on the top's side.
+# Subarray sums are captured by a top register under the partition. The
+# top's share was 176 ps and the partition's 207 ps, so the top keeps
+# 424 ps and the partition 381 ps.
 set_output_delay {*}$outside -max [expr {$mode eq "func" ? 424 : $half}] $results
 set_output_delay {*}$outside -min 0 $results
 

@@ -34,8 +34,8 @@ set half [expr {0.5 * $clock_period}]
 set others_in [get_ports {rst_n scan_en scan_in*}]
 set others_out [get_ports {fe_phase scan_out*}]
 
-# Serializer link: its retiming takes 612 ps (65%) of the cycle, so the first
-# and last registers stand at the pins.
+# Serializer link: its retiming takes 612 ps of the cycle (65% at 941 ps,
+# 73% at 833 ps), so the first and last registers stand at the pins.
 set_input_delay {*}$outside -max [expr {$mode eq "func" ? 612 : $half}] [get_ports dl_data*]
 set_input_delay {*}$outside -min 0 [get_ports dl_data*]
 set_output_delay {*}$outside -max [expr {$mode eq "func" ? 612 : $half}] [get_ports ul_data*]

@@ -100,9 +100,9 @@ set period [get_property [get_clocks clk] period]
 set uncertainty 28
 set budgets {
     fe_data  in  485
-    prm_     in  424
-    fe_phase in  424
-    rst_n    in  424
+    prm_     in  460
+    fe_phase in  460
+    rst_n    in  460
     sum_     out 424
 }
 set table [open $out.boundary.rpt w]

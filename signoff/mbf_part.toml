@@ -33,7 +33,7 @@ input_ns = [0.0, 0.485]
 [[timing.port]]
 name = ["prm_*", "fe_phase", "rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.424]
+input_ns = [0.0, 0.460]
 
 [[timing.port]]
 name = ["sum_*"]

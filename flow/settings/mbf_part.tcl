@@ -1,8 +1,9 @@
 # synthesis
 # The outline was fixed at the first freeze from 54% utilization, and the
-# write buffers came later. The partition is built with the higher effort
-# and area first, which keeps it within a point of 54% on that outline.
-set synth_effort high
+# write buffers came later. The partition is built area first at the
+# highest effort: at 833 ps the high effort gave 55.1% at freeze on that
+# outline, the highest 55.0% with 2 ps more setup slack after routing.
+set synth_effort max
 set synth_goal area
 set synth_blackboxes {}
 set synth_keep_modules {}
