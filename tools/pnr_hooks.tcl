@@ -15,6 +15,25 @@ proc repair_routed {setup_margin hold_margin rules drc_report} {
         -route_args [list -output_drc $drc_report]
 }
 
+# Slew, capacitance and fanout alone on extracted parasitics, with scan_en
+# free so that the scan-enable tree is repaired too. The setup margin lies a
+# period below zero, so the round buffers for limits only and leaves the
+# timing to the repair before it.
+proc repair_routed_limits {period rules drc_report} {
+    unset_case_analysis [get_ports scan_en]
+    repair_routed_timing -rounds 1 -skip_hold -setup_margin [expr {-$period}] \
+        -design_args [list -max_utilization $::max_utilization -slew_margin $::slew_margin] \
+        -extract_args [list -ext_model_file $rules] \
+        -route_args [list -output_drc $drc_report]
+    set_case_analysis $::scan_enable [get_ports scan_en]
+}
+
+# Rings of wire that the router leaves are opened, and its markers
+# mended; returns the count left.
+proc mend_wiring {} {
+    return [finish_route]
+}
+
 # opens, dead ends and loops in the routed metal
 proc wiring_faults {} {
     return [check_wiring]
