@@ -385,6 +385,19 @@ if {[info exists clock_trim_registers] && $clock_trim_registers} {
 # timing and hold on extracted wires
 repair_routed $setup_margin $hold_margin $rc_rules $::env(OUTPUT).drc.rpt
 
+# The timing repair sees the limits with scan_en held, so a miss on the
+# scan-enable tree is repaired in a round of its own.
+extract_parasitics -ext_model_file $rc_rules -for_timing
+set misses [limit_misses]
+if {$misses} {
+    puts "slew, capacitance and fanout misses after the timing repair: $misses, repaired"
+    repair_routed_limits [get_property [get_clocks clk] period] $rc_rules $::env(OUTPUT).drc.rpt
+}
+
+# A repair's reroute can close a ring of wire on a net (seen on one CIC
+# net of the tile), which the wiring check counts as a fault.
+puts "wiring left to mend: [mend_wiring]"
+
 # Every row gap gets a filler, the taps stay where they are.
 filler_placement $fill_cells
 global_connect
