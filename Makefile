@@ -274,7 +274,7 @@ $(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%:
 # CI on every landing: the function checks and coverage of both levels, the partition
 # through global placement with its checks and equivalence, the early
 # constraint checks of both levels, and the project's own tests
-ci: ci-function ci-flow ci-early test-check-floorplan unit test-own-checks
+ci: ci-function ci-flow ci-early test-check-floorplan unit test-unit-mutants test-own-checks
 
 ci-function:
 	$(SIGNOFF_RUN) signoff/$(PART).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_$(PART)

@@ -1,6 +1,8 @@
 import argparse
 import pathlib
 import re
+import shutil
+import subprocess
 import sys
 import unittest
 
@@ -18,6 +20,7 @@ UNIT = ROOT / "tests" / "unit"
 SIMULATOR = {}
 BUILD = ROOT / "build" / "unit_sim"
 RTL = ROOT / "rtl"
+MUTANT_PATCHES = ROOT / "tests" / "cases" / "unit_mutants"
 
 
 class Failure(Exception):
@@ -391,6 +394,81 @@ def test_macro_hold():
           f"{counts['writes']} writes between them")
 
 
+# every engine of a slice after each entry of a line load
+
+def line_load_stimulus(rng, cycles, resets=()):
+    """Stimulus rows of the delay-line testbenches, one per cycle. resets
+    lists the first cycle and length of each reset after the one at cycle 0."""
+    windows = [(0, 4), *resets]
+    reset_low = [any(first <= t < first + length for first, length in windows) for t in range(cycles)]
+    phases = []
+    released = 0
+    for t in range(cycles):
+        if reset_low[t]:
+            released = t + 1
+        phases.append(int(not reset_low[t] and t > released and (t - released) % 2 == 1))
+
+    # complete loads, none cut by a reset
+    entries = {}
+    starts = []
+    for number, (first, length) in enumerate(windows):
+        end = windows[number + 1][0] if number + 1 < len(windows) else cycles
+        start = first + length + int(rng.integers(10, 40))
+        while start + 16 < end:
+            starts.append(start)
+            for group in range(16):
+                delay, rate = int(rng.integers(0, 512)), int(rng.integers(-16383, 16384))
+                if len(starts) == 1 and group < 4:
+                    # limits, and initial delays outside them
+                    delay, rate = ((3, 16383), (511, -16383), (32, 9000), (480, -9000))[group]
+                entries[start + group] = (1 if group == 15 else 0, group, model.encode_entry(delay, rate))
+            start += int(rng.integers(60, 300))
+
+    rows = []
+    for t in range(cycles):
+        kind, group, data = entries.get(t, (0, 0, 0))
+        rows.append(f"{int(reset_low[t])} {phases[t]} {int(rng.integers(0, 1 << 16)):04x} "
+                    f"{int(t in entries)} {kind} {group} {data:06x}\n")
+    return "".join(rows), len(starts)
+
+
+def test_delay_load():
+    for lanes in (32, 16):
+        name = f"delay_load_{lanes}"
+        text, lines_loaded = line_load_stimulus(np.random.default_rng(31 + lanes), 1600)
+        path = BUILD / f"{name}.stimulus"
+        path.write_text(text)
+        lines = simulate(name, "delay_load_tb",
+                         [UNIT / "delay_load_tb.sv", *rtl_files("part", "common", "models"),
+                          UNIT / "mbf_part_checks.sv"],
+                         {"LANES": lanes}, [f"+stimulus={path}"])
+        counts = {key: int(value) for key, value in summary_counts(name, lines, 5).items()}
+        if counts["loads"] != 16 * lines_loaded or min(counts["waiting"], counts["updates"]) == 0:
+            raise Failure(f"{name}: too little checked: {counts}")
+        print(f"  LANES {lanes}: {lines_loaded} lines, {counts['loads']} entries, {counts['engines']} engine states "
+              f"equal to their own entries, {counts['waiting']} of them while a load had not yet reached the engine")
+
+
+# refills of the next slices at each slot's turn in the read rotation
+
+def test_read_rotation():
+    for lanes in (32, 16):
+        name = f"read_rotation_{lanes}"
+        text, lines_loaded = line_load_stimulus(np.random.default_rng(41 + lanes), 1600, [(803, 3)])
+        path = BUILD / f"{name}.stimulus"
+        path.write_text(text)
+        lines = simulate(name, "read_rotation_tb",
+                         [UNIT / "read_rotation_tb.sv", *rtl_files("part", "common", "models"),
+                          UNIT / "mbf_part_checks.sv"],
+                         {"LANES": lanes}, [f"+stimulus={path}"])
+        counts = {key: int(value) for key, value in summary_counts(name, lines, 5).items()}
+        slots = next((list(map(int, line.split()[1:])) for line in lines if line.startswith("SLOTS")), None)
+        if slots is None or len(slots) != 8 or min(slots) == 0 or counts["resets"] != 1 or counts["full"] == 0:
+            raise Failure(f"{name}: too little checked: refills by slot {slots}, {counts}")
+        print(f"  LANES {lanes}: {lines_loaded} lines and a reset, {counts['refills']} refills at their slot's turn "
+              f"(by slot {' '.join(map(str, slots))}), {counts['full']} turns with the next slice full")
+
+
 TESTS = {
     "model": test_model,
     "delay_engine": test_delay_engine,
@@ -403,7 +481,59 @@ TESTS = {
     "macro_hold": test_macro_hold,
     "delay_line": test_delay_line,
     "write_pointer": test_write_pointer,
+    "delay_load": test_delay_load,
+    "read_rotation": test_read_rotation,
 }
+
+
+# surviving mutants of sign-off's draws, each with the unit test that must fail on it
+MUTANTS = [
+    ("element_load", "delay_load"),
+    ("turn_order", "read_rotation"),
+]
+
+
+def judge_mutants(folder):
+    """Runs each mutant's test on a patched copy of the RTL. A mutant counts
+    as caught only when a simulation ran to its summary with errors, so that
+    a copy that does not compile is not taken for a kill."""
+    global RTL, BUILD
+    caught = 0
+    for name, test in MUTANTS:
+        patch_path = MUTANT_PATCHES / f"{name}.patch"
+        if not patch_path.is_file():
+            print(f"FAIL {name}: no patch {patch_path}")
+            continue
+        copy = folder / name
+        shutil.rmtree(copy, ignore_errors=True)
+        copy.mkdir(parents=True)
+        shutil.copytree(ROOT / "rtl", copy / "rtl")
+        with open(patch_path) as patch:
+            result = subprocess.run(["patch", "-s", "-p1", "-d", str(copy)], stdin=patch,
+                                    capture_output=True, text=True)
+        if result.returncode:
+            print(f"FAIL {name}: the patch does not apply: {(result.stdout + result.stderr).strip()}")
+            continue
+        RTL = copy / "rtl"
+        BUILD = copy / "sim"
+        BUILD.mkdir()
+        print(f"{name} ({test}):")
+        try:
+            TESTS[test]()
+        except Failure as failure:
+            text = "\n".join(log.read_text() for log in sorted(BUILD.glob("*.log")))
+            found = re.findall(r"^CHECKS .* ERRORS [1-9]\d*$", text, re.M)
+            if found:
+                caught += 1
+                for message in re.findall(r"cycle \d+ (?:slot|group) \d+: .*", text)[:2]:
+                    print(f"  {message}")
+                print(f"PASS {name}: {test} fails on it, {found[0]}")
+            else:
+                print(f"FAIL {name}: {test} failed without a checked error: {failure}")
+        else:
+            print(f"FAIL {name}: {test} passes on the mutant")
+    print(f"{caught} of {len(MUTANTS)} mutants caught")
+    return caught == len(MUTANTS)
 
 
 def main():
@@ -417,10 +547,15 @@ def main():
     parser.add_argument("--rtl", type=pathlib.Path, default=RTL,
                         help="RTL folder with common, models, part and top, such as a changed copy")
     parser.add_argument("--build", type=pathlib.Path, default=BUILD, help="folder for the simulations")
+    parser.add_argument("--mutants", type=pathlib.Path, nargs="?", const=ROOT / "build" / "unit_mutants",
+                        help="instead of the tests, run each mutant's test on a patched copy of the RTL in this "
+                             "folder, and fail unless every one fails")
     arguments = parser.parse_args()
     if not arguments.simulator.strip() or not arguments.parameter.strip():
         parser.error("--simulator and --parameter are needed (make unit gives them from tools/checks.mk)")
     SIMULATOR.update(command=arguments.simulator, parameter=arguments.parameter, timeout=arguments.timeout)
+    if arguments.mutants:
+        sys.exit(0 if judge_mutants(arguments.mutants.resolve()) else 1)
     RTL = arguments.rtl.resolve()
     BUILD = arguments.build.resolve()
     BUILD.mkdir(parents=True, exist_ok=True)

@@ -1,7 +1,12 @@
-.PHONY: unit crosscheck cases test-bench-seq
+.PHONY: unit crosscheck cases test-bench-seq test-unit-mutants
 
 unit:
 	python3 tests/run_unit.py --simulator='$(UNIT_SIM)' --parameter='$(UNIT_SIM_PARAMETER)'
+
+# surviving mutants of the sign-off draws, each on a patched copy of the RTL in build/unit_mutants:
+# the target fails unless every one fails its unit test
+test-unit-mutants:
+	python3 tests/run_unit.py --simulator='$(UNIT_SIM)' --parameter='$(UNIT_SIM_PARAMETER)' --mutants build/unit_mutants
 
 # TRACE is a tile bench trace printed with +trace on the workload files, and BASE=1 marks one
 # of the base function
