@@ -352,3 +352,110 @@ Release 1.2: spare cells and a metal-only change
      - The spare check lists each spare flop's clock driver and fails on a
        gated one (seen to fail with a spare flop moved onto a clock gate's
        output). Testbench idle words after an odd frame and after a reset.
+
+
+Release 2.0: the 1.2 GHz speed grade
+------------------------------------
+
+The speed grade of release 2.0 (plan, section 1.2 GHz speed grade) was
+reviewed in the same way, against the requirements and the plan alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The first plan called the grade a drop-in part with the coarse
+       delays unchanged. Every delay counts samples, so at 600 MS/s the
+       limit of 480 samples spans 800 ns against 904 ns. An element whose
+       residual delay is 850 ns needed 452 samples at 1.0625 GHz and needs
+       510 at 1.2 GHz, which the delay engine clamps to 480, 50 ns short.
+     - high
+     - The tile stays pin for pin and cycle for cycle release 1.2's changed
+       tile. The system writes new focus tables and coarse delays for the
+       1.67 ns sample, and the integration notes give the delay range in
+       time at both grades (60 to 904 ns and 53 to 800 ns).
+     - Bench run ``test=delays`` of the locked testbench, with initial
+       delays at and around 32 and 480 samples and delays driven into both
+       clamps. The integration notes' table of the delay range at both
+       grades.
+   * - G2
+     - The budget of 193 ps from the last register to the ``ul_data`` pin
+       seemed to leave out the register's clock insertion delay. With
+       120 ps of insertion, release 1.2's path of 133 ps would need 253 ps.
+     - low
+     - Port budgets count from the mean clock arrival at the registers, so
+       the insertion cancels and only the link register's offset from the
+       mean enters. That offset lies inside release 1.2's 133 ps, and 60 ps
+       remain. The plan states that the offset is part of the 193 ps and is
+       reported.
+     - Sign-off timing of ``ul_data`` and ``dl_data`` at 833 ps. The flow's
+       report of each link register's offset from the mean arrival.
+   * - G3
+     - The first plan synthesized for timing and expected upsizing,
+       register copies and more hold buffers, while it kept 54%
+       utilization at freeze on an outline that cannot grow (four
+       partitions of 160 um and three channels take 652 of the tile's
+       660 um). About 120 um2 more cell area, under 3% of the partition's cell
+       area, takes utilization at freeze from 54.3% to about 55.3%, past
+       the 55% that the targets check allows.
+     - medium
+     - Synthesis stays area first off the short classes, and SLVT swaps
+       cost no area. Area added on the short classes is taken back
+       elsewhere, and utilization at freeze is reported after each
+       synthesis.
+     - The targets check of utilization at freeze on every synthesis of
+       the grade.
+   * - G4
+     - The first plan restructured only classes more than 5% of the period
+       short at placement. A class left 36 ps short at placement would
+       reach sign-off still short, since the clock tree, routing and OCV
+       take slack away.
+     - medium
+     - Restructuring goes on until placed timing before the clock tree is
+       within 5% of the period on every class. A class still short after
+       routing and its repair returns to the RTL step, and only after three
+       such attempts may it be listed as a miss.
+     - Placed and routed slack of each class in the run records, before
+       and after each change.
+   * - G5
+     - The first plan's latency tables gave 6 cycles from element to sum
+       and 22 for a line start, and the grade's table gave 7 and 24. A
+       designer who read 7 as an allowance could add a stage and fail the
+       locked testbench.
+     - low
+     - The grade's table gives the latencies as built and as the testbench
+       measures them (7, 24 and 2 n0 + 32), and names the first plan's
+       figures.
+     - The locked testbench's figures ``element_to_uplink_cycles`` and
+       ``line_start_cycles``, and the partition unit test's
+       ``element_to_sum_cycles``.
+
+The run records hold no result of these tests and runs for the grade yet.
+
+The same review checked these items and found them sound:
+
+* The period of 833 ps, the element rate of 600 MS/s and the delay step of
+  1.67 ns.
+* The link and front-end arithmetic: 193 ps at the link pins, 380 ps from
+  the ``fe_data`` pins to the partition input register, and 320 ps of that
+  inside the partition.
+* Every shortfall in the plan's table of short classes.
+* The split of the ``prm_*`` path into 460 ps for the top and 345 ps for
+  the partition, with margins of 49 and 88 ps against the 42 ps asked.
+* 28 ps of clock skew, which is 3.4% of the new period.
+* The power estimates, in which the tile's goal binds before the
+  partition's.
+* The IR-drop shares and the SLVT share.
+* The uplink rate and the width of the CIC registers, which stay the same
+  in cycles and samples.
+* The fit of the unchanged outlines in the tile.
+* Restructuring of the mask and commit terms without a cycle added at a
+  port.
+* Reset, scan shift and a line start during traffic, which stay the same in
+  cycles.

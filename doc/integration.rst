@@ -9,15 +9,14 @@ towards the cable serializer.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels into ``build/handoff/``.
-The tile's views are the chip's; the partition's are there so that the tile
-can be rebuilt or re-timed flat. Release 1.2 has a base and a changed tile.
-The base (both levels with spare cells) is in ``build/handoff/mbf_part`` and
-``build/handoff/mbf_tile``. The changed tile, the base after the metal-only
-change that adds the frame sequence bit, is written by ``make eco-handoff``
-into ``build/handoff/eco/mbf_tile``, and its flat timing by ``make
-eco-flat-timing``. Its partition is the base partition. The changed tile is
-the one that the chip takes.
+``make handoff`` writes the views of both levels into
+``build/handoff/mbf_part`` and ``build/handoff/mbf_tile``. The tile's views
+are the chip's. The partition's are there so that the tile can be rebuilt or
+re-timed flat. In release 2.0 the frame sequence bit is part of the RTL, so
+the tile has a single configuration. Release 1.2's views, of its base tile
+and of its changed tile, which was the one for the chip, are rebuilt from
+its own commit, fd22ebc, where ``make eco-handoff`` writes the changed tile into
+``build/handoff/eco/mbf_tile``.
 
 .. list-table::
    :header-rows: 1
@@ -44,65 +43,96 @@ the one that the chip takes.
 Clock and reset
 ---------------
 
-``clk`` enters at the centre of the south edge. The tile's insertion delay is
-about 278 ps at SS and 172 ps at FF (run 23), and its Liberty view
-carries it. The
-chip's tree should balance the tile's clock pin against its other loads with
-that latency. ``rst_n`` is synchronous to ``clk`` and is registered at the pin,
-so it needs the chip's reset synchronizer ahead of it.
+``clk`` enters at the centre of the south edge and runs at 1.2 GHz (833 ps)
+in operation and at 100 MHz in scan shift. The tile's Liberty view carries
+its clock insertion delay (about 278 ps at SS and 172 ps at FF in release
+1.1, run 23). The chip's tree should balance the tile's clock pin against its
+other loads with that latency. ``rst_n`` is synchronous to ``clk`` and is
+registered at the pin, so it needs the chip's reset synchronizer ahead of it.
 
 Ports
 -----
 
 The chip must drive the tile's inputs and load its outputs within the
 budgets of the interface specification. The serializer's retiming takes
-612 ps of the cycle on ``dl_data`` and ``ul_data``, so the first and last
-registers stand at those pins with no logic between. ``fe_data`` has 425 ps
-outside the tile. ``fe_phase`` marks the cycles in which the front end
-presents a new vector. Scan chains 4p to 4p + 3 run through partition p and
-chains 16 to 19 through the top. The chains are balanced within each level:
-825 or 826 flops in a top chain, and 1,526 or 1,527 in a partition chain
-(release 1.1, with the write buffers).
+612 ps of the cycle on ``dl_data`` and ``ul_data``, which leaves 193 ps of
+the 833 ps cycle inside the tile, so the first and last registers stand at
+those pins with no logic between. ``fe_data`` has 425 ps outside the tile.
+``fe_phase`` marks the cycles in which the front end presents a new vector.
+Scan chains 4p to 4p + 3 run through partition p and chains 16 to 19 through
+the top. The chains are balanced within each level.
+
+Delay range
+-----------
+
+Every delay of the tile is a whole number of samples, and a sample lasts two
+cycles. The delay limits of 32 and 480 samples (interface specification,
+section Delay engine) therefore span a different time at each clock grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 32 32
+
+   * - Delay
+     - Samples
+     - 1.0625 GHz, up to release 1.2
+     - 1.2 GHz, release 2.0
+   * - Step
+     - 1
+     - 1.88 ns
+     - 1.67 ns
+   * - Minimum
+     - 32
+     - 60 ns
+     - 53 ns
+   * - Maximum
+     - 480
+     - 904 ns
+     - 800 ns
+
+Focus tables and coarse delays written for the 1.88 ns sample are wrong at
+1.2 GHz, and the system must write new ones for the 1.67 ns sample. A delay
+beyond the range is clamped without notice. An element whose residual delay
+is 850 ns, for example, needed 452 samples at 1.0625 GHz and needs 510 at
+1.2 GHz, which the delay engine clamps to 480 samples, 50 ns short. The
+latencies stay the same in cycles (interface specification, section
+Latencies), so they shrink in time, and coarse delays that assume them must
+follow. The 7 cycles from an element's sample to its sum, for example, are
+5.8 ns at 1.2 GHz against 6.6 ns.
 
 Partition budgets and flat timing
 ---------------------------------
 
-Each partition port has a budget of the 941 ps cycle for the top's side,
-the same in all four placements; the partition is signed off with the rest.
+Each partition port has a budget of the 833 ps cycle for the top's side, and
+the rest, less the 28 ps of setup uncertainty, is the partition's. The
+budgets are the same in all four placements, and the plan derives them from
+release 1.2's measured shares (section 1.2 GHz speed grade).
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 30 35 35
 
    * - Ports
      - Top's budget
-     - Top's worst share in release 1.1 (run 23)
+     - Partition's budget
    * - ``fe_data``
      - 485 ps
-     - 469.1 ps (``u_part3/fe_data[4]``); 465.5 to 469.1 ps in the four
-       placements
-   * - ``prm_*``
-     - 424 ps
-     - 268.0 ps (``u_part3``)
-   * - ``fe_phase``
-     - 424 ps
-     - 243.2 ps (``u_part0``)
-   * - ``rst_n``
-     - 424 ps
-     - 202.4 ps (``u_part1``)
+     - 320 ps
+   * - ``prm_*``, ``fe_phase``, ``rst_n``
+     - 460 ps
+     - 345 ps
    * - ``sum_*`` (output)
      - 424 ps
-     - 184.4 ps (``u_part1``)
+     - 381 ps
 
-Timed flat, with both netlists and their own parasitics, the tile has
-+18.6 ps of setup slack at SS and +3.6 ps of hold slack at FF in func
-(run 23). Release 1.0.1's top exceeded the ``fe_data`` budget of
-``u_part1`` by 0.2 ps; release 1.1's top keeps at least 15.9 ps of it.
-The tile's own worst hold paths run from ``fe_data`` ports into
-``u_part3`` (+1.7 ps at sign-off, after the 8 ps hold uncertainty). They
-are timed with ``fe_data`` changing no earlier than the clock edge at the
-tile's pins (minimum input delay 0 from the mean register clock arrival),
-which the chip's front-end interface must keep.
+The partition is signed off against these budgets. Flat timing of the tile,
+with both netlists and their own parasitics, is the final judge of the
+paths across the boundary. Hold on the ``fe_data`` ports is timed with
+``fe_data`` changing no earlier than the clock edge at the tile's pins
+(minimum input delay 0 from the mean register clock arrival), which the
+chip's front-end interface must keep. In release 1.1 the paths from these
+ports into ``u_part3`` were the tile's worst hold paths (+1.7 ps at
+sign-off, after the 8 ps hold uncertainty).
 
 Power
 -----
@@ -111,14 +141,18 @@ The tile's supply pins are its M9 straps (VDD and VSS), which the chip must
 feed along their length from its bump layer. Fed at the two ends of each
 strap alone, the top's drop exceeds its share (see the plan's power section).
 The static IR-drop limit of 3% per rail is shared as 1% in the tile's top
-level and 2% inside each partition. Fed along the straps, the sign-off
-analysis gives 0.37% for the tile and 0.48% inside a partition, and the
-flat analysis of the whole tile 0.88%, of which 0.41% is the top's share
-(run 23). These figures charge each delay-line macro with its Liberty power
-alone (about 1.6 mW at the workload, since release 1.1 clocks each port only
-when it is used) and each focus macro with its Liberty power plus 3.0 mW.
-The tile draws 106.6 mW on the workload, 22.8 mW in each partition
-(run 23).
+level and 2% inside each partition.
+
+At 1.2 GHz the tile is estimated at about 120 mW on the workload and a
+partition at about 25.8 mW, against goals of 135 and 30 mW (plan, section
+1.2 GHz speed grade). Release 1.2 drew 107.8 and 23.0 mW at 1.0625 GHz
+(run 26). Fed along the straps, its sign-off analysis gave 0.46% for the
+tile and 0.48% inside a partition, and the flat analysis of the whole tile
+0.88%, of which 0.53% was the top's share. These figures charge each
+delay-line macro with its Liberty power alone (about 1.6 mW at the workload,
+since each port is clocked only when it is used) and each focus macro with
+its Liberty power plus 3.0 mW. IR drop rises with the power at the new
+clock.
 
 The macros have a typical timing and power view only, so every figure that
 rests on them is an estimate: slack of paths that start or end at a macro,
@@ -154,13 +188,14 @@ elements are all masked gives sample words of value 0.
 Spare cells and metal-only changes
 ----------------------------------
 
-Both levels carry groups of 16 spare cells in their base layers (the plan's
-section Spare cells gives the group and the placement rule). The groups are
-named ``spare_<group>_<cell>``, with the cells ``inv0``, ``inv1``, ``buf``,
+Both levels carry groups of 16 spare cells in their base layers, so that a
+later logic change can be made in metal and vias alone (the plan's section
+Spare cells gives the group and the placement rule). The groups are named
+``spare_<group>_<cell>``, with the cells ``inv0``, ``inv1``, ``buf``,
 ``nand2``, ``nor2``, ``and2``, ``or2``, ``xor2``, ``xnor2``, ``ao21``,
 ``aoi22``, ``oai22``, ``flop0``, ``flop1``, ``tielo`` and ``tiehi``.
 
-.. list-table::
+.. list-table:: Spare groups as built in release 1.2
    :header-rows: 1
    :widths: 20 40 40
 
@@ -187,14 +222,27 @@ Each level's spare report (``make spare-report``) gives the count, area and
 leakage, and ``make spare-check`` lists every group and each spare flop's
 clock driver.
 
-A metal-only change is made on the routed base by a script of its own,
-which wires spare cells from nets that it finds through the registers that
-own them and routes only the nets whose pins changed. Its sign-off
-configuration freezes the base layers, ports, pins, pin order, outline and
-clock tree, and proves the result equal to the new RTL's synthesis (plan,
-section Metal-only changes). The frame sequence bit of release 1.2 used one
+Release 2.0 has no metal-only change, and none of its spares is used. A
+later change is made as follows (plan, section Metal-only changes).
+
+#. The new function is written as a patch to the frozen RTL, and its
+   synthesis with the base's script and settings is the reference of the
+   equivalence check.
+#. The change's own script, run on the routed base, wires spare cells
+   of the group nearest to the registers that the change joins. It finds
+   each source net through the register that owns it and routes only the
+   nets whose pins changed. No cell is added, removed, moved or resized.
+#. The change has its own sign-off configuration with the base's limits.
+   It freezes the base layers, ports, pins, pin order, outline and clock
+   tree, and proves the routed result equal to the new RTL's synthesis.
+   The testbench runs the new function, and the changed level's hand-off
+   views and flat timing are written as for the base.
+#. A change of the top alone leaves the partition as it is, and the chip
+   takes the changed tile's views in place of the base's.
+
+Release 1.2 made its frame sequence bit in this way. The change used one
 spare flop and five gates (XOR2, XNOR2, NAND2, NOR2, AND2) of the tile's
 group ``r0c05``, the group nearest to the uplink registers, and bit 16's own
 register, whose D was tied low in the base. Eleven nets were routed again.
-``make eco-tile`` writes the list of spares used and nets routed again to
+Its ``make eco-tile`` wrote the list of spares used and nets routed again to
 ``build/eco/mbf_tile/reports/eco.txt``.

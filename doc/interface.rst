@@ -14,9 +14,11 @@ This document gives what is seen at the ports of both levels, and the rules
 that a testbench needs to predict every output bit and every output cycle.
 Sizes and margins are derived in the plan.
 
-All times are in cycles of ``clk`` (941 ps). Cycle numbers count rising edges.
-A value "in cycle t" is the value that the rising edge at the end of cycle t
-samples. The design has one clock domain and one reset.
+All times are in cycles of ``clk``, which runs at 833 ps (1.2 GHz) in
+release 2.0 and ran at 941 ps (1.0625 GHz) up to release 1.2. Every rule and
+latency in cycles is the same at both clocks. Cycle numbers count rising
+edges. A value "in cycle t" is the value that the rising edge at the end of
+cycle t samples. The design has one clock domain and one reset.
 
 
 Tile ports
@@ -35,7 +37,8 @@ Tile ports
      - in
      - 1
      - south
-     - Clock, 1.0625 GHz in operation, 100 MHz in scan shift.
+     - Clock, 1.2 GHz in operation (1.0625 GHz up to release 1.2), 100 MHz
+       in scan shift.
    * - ``rst_n``
      - in
      - 1
@@ -127,7 +130,7 @@ The front end presents a new 256-bit vector at ``fe_data`` in every cycle in
 which ``fe_phase`` is high, and holds it for the following cycle. The first
 vector after reset, presented in cycle t0 + 2, is sample 0, and each later one
 increments the sample index by one. The element rate is therefore one sample
-every two cycles (531 MS/s).
+every two cycles (600 MS/s at 1.2 GHz, 531 MS/s at 1.0625 GHz).
 
 The input delay of ``fe_data`` is 425 ps. The partitions take each vector
 into their delay lines one cycle after it is presented, in the sample's write
@@ -557,9 +560,8 @@ C + 4n + 8 and C + 4n + 9. ``sum_valid`` is high exactly in the cycles of valid
 sums. In other cycles ``sum_data`` is undefined and ``sum_pair`` is low,
 except in the first cycle of a reset, in which ``sum_pair`` still shows the
 pair of the cycle before. ``sum_pair`` is meaningful only with ``sum_valid``.
-The path from an element's sample leaving its prefetch slice to the sum at the
-port is at most 7 cycles at LANES = 32 and 9 at LANES = 16, within the
-limit of 10.
+The path from an element's sample leaving its prefetch slice to its sum at
+the port is given in `Latencies`_.
 
 
 Uplink
@@ -581,7 +583,7 @@ frames of 16 words, one word per cycle.
    * - 16
      - Frame sequence bit: every word of frame k carries k mod 2, where k
        counts the frames sent since the last reset, from 0 and across line
-       boundaries. Release 1.1 and the base layout of release 1.2 send 0.
+       boundaries.
    * - 17
      - Set on every word of the first frame of a line.
    * - 18
@@ -606,12 +608,14 @@ of its sums were valid. The partial window of a stopped line is discarded,
 and the next line starts from zero. ``ul_data`` has an output delay of
 612 ps and comes straight from a register.
 
-The frame sequence bit lets a receiver see a lost or repeated frame: two
+The frame sequence bit lets a receiver see a lost or repeated frame. Two
 frames in a row with the same bit 16 mean that one was lost or sent twice, at
-a line boundary too. Bit 17 still marks a line's first frame, and latency,
-throughput and every other bit are as above. The count is kept in one
-register that reset clears and every frame start inverts; a frame that is not
-sent is not counted.
+a line boundary too. The count is kept in one register of the framer that
+reset clears and every frame start inverts, and a frame that is not sent is
+not counted. The bit is part of the design's RTL from release 2.0 on.
+Release 1.1 and release 1.2's base tile sent 0 in bit 16, and release 1.2
+added the bit to its changed tile in metal alone, with the same latency,
+throughput and other bits.
 
 .. list-table:: Frame sequence bit
    :header-rows: 1
@@ -634,6 +638,38 @@ sent is not counted.
      - The uplink is all zeros from the cycle after ``rst_n`` is sampled
        low; the rest of the frame is not sent, and the count restarts, so
        the first frame after reset carries 0.
+
+
+Latencies
+---------
+
+These are the latencies of the design as built, in cycles, the same at both
+clocks. The testbench checks every uplink word in the cycle that the rules
+above give, and it and the partition's unit test print the figures named
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 24 32
+
+   * - Path
+     - Cycles
+     - Figure
+   * - Element's sample leaving its prefetch slice to its sum at the
+       partition port
+     - 7 at LANES = 32 (9 at LANES = 16), limit 10
+     - ``element_to_sum_cycles`` of the partition's unit test
+   * - Line-start symbol at ``dl_data`` to the commit, every element running
+       on its new delays
+     - 23 or 24, limit 24
+     - ``line_start_cycles``
+   * - Commit to word 0 of the line's first frame
+     - 2 n0 + 32 at LANES = 32
+     - ``element_to_uplink_cycles``
+
+They are the built figures, not the budgets of the plan before its first
+review (plan, section 1.2 GHz speed grade), and leave no allowance. A stage
+added on any of these paths moves the uplink words and fails the testbench.
 
 
 Requests that meet

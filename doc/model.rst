@@ -124,7 +124,10 @@ is a comment with the command that made it.
    * - partition patch
      - partition p at patch row p / 2 and column p mod 2
    * - sample rate, sound speed
-     - 531.25 MS/s, 1540 m/s
+     - 531.25 MS/s, 1540 m/s. The table was computed for the 1.0625 GHz
+       clock and is kept for the 1.2 GHz grade, since the tile works in
+       samples and cycles, so its geometry in millimetres is that of the
+       old sample.
    * - line directions
      - steering of -8, -3, 3 and 8 degrees on each axis
    * - focus at the line origin

@@ -35,7 +35,8 @@ Levels
    * - Partition
      - ``mbf_part``, one netlist and one layout, placed four times in R0
    * - Clock
-     - ``clk``, 941 ps (1.0625 GHz) in mode ``func``, 10 ns in mode ``shift``
+     - ``clk``, 833 ps (1.2 GHz) in mode ``func``, 10 ns in mode ``shift``.
+       Up to release 1.2 the tile ran at 941 ps (1.0625 GHz).
    * - Reset
      - ``rst_n``, active low, synchronous
    * - Sizing parameter
@@ -47,10 +48,11 @@ Levels
 Rates
 -----
 
-The element rate is LANES / 64 of the clock, 531.25 MS/s at LANES = 32, which
-matches the front end's one bit per element every other cycle. All 64 elements
-of a partition decide their update in the same cycle, once every 64 / LANES
-cycles, and every update covers 32 / LANES samples nominally. Four adder
+The element rate is LANES / 64 of the clock, 600 MS/s at LANES = 32 and
+1.2 GHz, which matches the front end's one bit per element every other
+cycle. All 64 elements of a partition decide their update in the same cycle,
+once every 64 / LANES cycles, and every update covers 32 / LANES samples
+nominally. Four adder
 trees give one sum per subarray per update, which the sum port carries as two
 pairs. After decimation by eight, the 16 streams give 16 samples every 16
 cycles at LANES = 32, one uplink word per cycle.
@@ -101,7 +103,7 @@ Delay lines
 
 A ``fakeregfile_64x64`` holds 4,096 bits, which is eight elements by 512
 samples. Bit 8k + j of word w is sample 8w + j of the macro's slot k. A delay
-line of 512 samples covers 964 ns of delay.
+line of 512 samples covers 853 ns of delay at 1.2 GHz (964 ns at 1.0625 GHz).
 
 The front-end capture register takes ``fe_data`` in every cycle. The write
 pointer wp counts samples modulo 512 and advances in every write cycle, which
@@ -120,7 +122,10 @@ would hold each sample one cycle too late for its column.
 
 Reads use the other port. Each macro does at most one 64-bit read per cycle,
 and gives it to its eight slots in a fixed rotation, so each element has a read
-opportunity every eight cycles. An element keeps two 8-bit slices, the word
+opportunity every eight cycles. The rotation restarts at reset and takes the
+slots in the order 0 to 7: slot k has its opportunity in the cycles t with
+t - t_r equal to k modulo 8, where t_r is the partition's first cycle out of
+reset. An element keeps two 8-bit slices, the word
 that holds its read pointer and the next one. When it moves past the end of a
 slice, that slice is refilled with the word after the newest one at the
 element's next opportunity. The read data arrive in the cycle after the read
@@ -194,9 +199,10 @@ per update, because a skip applies its two bits in consecutive cycles.
 The plan first shared one lane between two elements (LANES = 32), applying a
 skip's two bits in one cycle. Two chained leak, add and saturate steps take
 about 30 gate levels, and three at LANES = 16 about 45, against about 25 in a
-941 ps stage. Sharing a single-step datapath between two elements would need
-two steps per cycle, so each element keeps its own. The 64 datapaths equal
-the 32 two-step lanes of the plan in logic, and the latency is unchanged.
+stage of the 941 ps clock of that time. Sharing a single-step datapath between
+two elements would need two steps per cycle, so each element keeps its own.
+The 64 datapaths equal the 32 two-step lanes of the plan in logic, and the
+latency is unchanged.
 
 Dead-element mask
 ~~~~~~~~~~~~~~~~~
@@ -341,48 +347,10 @@ Timing budgets
 The setup uncertainty is 28 ps and the hold uncertainty 8 ps. Cells and nets
 are derated by 5% early and late at both corners, and the macros, which have a
 typical Liberty view only, by 10%. Setup is judged at SS (0.63 V, 100 C) and
-hold at SS and FF. Port budgets count from the mean clock arrival at the
-registers.
-
-.. list-table:: Tile ports
-   :header-rows: 1
-   :widths: 30 18 52
-
-   * - Port
-     - Delay
-     - Inside the tile
-   * - ``dl_data``
-     - 612 ps in
-     - 941 - 612 - 28 = 301 ps, a register at the pin with no logic before it
-   * - ``ul_data``
-     - 612 ps out
-     - 301 ps from a register at the pin
-   * - ``fe_data``
-     - 425 ps in
-     - 488 ps to the partition input register, of which 60 ps of top wire
-   * - others
-     - 50%
-     - 442 ps
-
-.. list-table:: Partition ports, one set for all four placements
-   :header-rows: 1
-   :widths: 30 18 52
-
-   * - Port
-     - Delay
-     - Reason
-   * - ``fe_data``
-     - 485 ps in
-     - 425 ps outside the tile and 60 ps of top wire
-   * - ``prm_*``, ``fe_phase``, ``rst_n``
-     - 424 ps in
-     - launched by a top register in the band under the partition, 45% of the period
-   * - ``sum_*``
-     - 424 ps out
-     - captured by a top register under the partition, 45% of the period
-   * - ``scan_*``
-     - 50%
-     - shift at 100 MHz
+hold at SS and FF. These figures, the link's 612 ps and the front end's
+425 ps are absolute and do not follow the clock. Port budgets count from the
+mean clock arrival at the registers. The budgets at 833 ps and their
+derivation are given in `Timing budgets at 833 ps`_.
 
 The top register that launches or captures each partition port stands in the
 band directly under that partition, in a place that is the same for all four
@@ -579,7 +547,7 @@ centre by a fraction of a um. One
 more group sits beside each port bank, since port paths have the least slack
 and a change at a port must stay within its budget.
 
-.. list-table:: Spare groups by level
+.. list-table:: Spare groups by level, as built in release 1.2
    :header-rows: 1
    :widths: 20 40 40
 
@@ -615,9 +583,11 @@ freeze counts the design's cells as in release 1.1, and the spares' count,
 area and leakage are reported beside it.
 
 Every output port has its port buffer in the base layers, a constant one
-too. Bit 16 of ``ul_data`` is a constant in the base function, and its
-buffer (``dont_touch``) is fed from a tie cell, so that a change that makes
-the port switch only moves that buffer's input.
+too. A constant output is fed from a tie cell through its own buffer
+(``dont_touch``), so that a change that makes the port switch only moves
+that buffer's input. Bit 16 of ``ul_data`` was such a port in release 1.2's
+base layers. From release 2.0 on it carries the frame sequence bit from the
+framer's RTL.
 
 
 Metal-only changes
@@ -651,6 +621,10 @@ on the base level's routed database, by a script of its own.
 If the spares cannot make a change, the change is not made with new cells,
 since that would be a base-layer change.
 
+Release 1.2 added the frame sequence bit in this way, as the configuration
+``mbf_tile-eco`` on its base tile. Release 2.0 has that function in the
+framer's RTL and no change configuration.
+
 
 Power
 -----
@@ -658,7 +632,9 @@ Power
 The power targets are 30 mW for the partition and 135 mW for the tile, on the
 testbench's workload run (``test=workload``, 12,043 cycles) over its whole
 length at TT. Only typical Liberty exists for the macros, so every power
-figure in this section is an estimate, the sign-off results included.
+figure in this section is an estimate, the sign-off results included. The
+estimates of this section were made for release 1.1 at 1.0625 GHz. Those of
+the 1.2 GHz grade are given in `Power and size at 833 ps`_.
 
 Macro energy
 ~~~~~~~~~~~~
@@ -684,9 +660,10 @@ Macro energy
      - 128.9 uW
 
 The clock energy does not depend on the enables. A clock pin that toggles in
-every cycle therefore costs 2.69 pJ x 1.0625 GHz = 2.86 mW, whether the port
-is used or not. In release 1.0.1 both clock pins of every delay-line macro ran
-in every cycle, which gives 5.85 mW a macro with its leakage. Sign-off
+every cycle therefore costs 2.69 pJ x 1.0625 GHz = 2.86 mW at the clock of
+release 1.1 (3.23 mW at 1.2 GHz), whether the port is used or not. In
+release 1.0.1 both clock pins of every delay-line macro ran in every cycle,
+which gives 5.85 mW a macro with its leakage. Sign-off
 measured 46.9 mW for the eight macros of a partition (run 11), 5.86 mW each,
 so the other pins add about 0.02 mW a macro.
 
@@ -855,3 +832,228 @@ IR drop falls with the power. The sign-off command takes each delay-line macro
 at its own Liberty figure, about 1.76 mW in release 1.1, which stays above
 the specification's 1.2 mW. The flat check keeps the specification's 1.2 and
 3.0 mW.
+
+
+1.2 GHz speed grade
+-------------------
+
+Release 2.0 is the tile's 1.2 GHz speed grade. ``clk`` runs at 833 ps in mode
+``func``, judged at the corners of `Timing budgets`_, and mode ``shift``
+stays at 10 ns. The tile is release 1.2's changed tile pin for pin and cycle
+for cycle, on the same outlines, pins and floorplan (partition 160 x 76 um,
+tile 660 x 170 um). The frame sequence bit on ``ul_data[16]`` is part of the
+framer's RTL (``rtl/top/mbf_framer.sv``), and release 1.2's testbench, which
+is locked, runs compiled with it (``MBF_FRAME_SEQ``). Release 1.2 is rebuilt
+from its own commit, fd22ebc, with its limits at 941 ps.
+
+Each element is still sampled every other cycle, so the element rate rises
+with the clock. A delay is a whole number of samples on the undecimated
+bitstream, so its step falls by the same factor and the oversampling ratio
+rises by 13%. Every latency stays the same in cycles.
+
+.. list-table:: Clock grades
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - 1.0625 GHz, up to release 1.2
+     - 1.2 GHz, release 2.0
+   * - Clock period
+     - 941 ps
+     - 833 ps
+   * - Element rate at LANES = 32
+     - 531.25 MS/s
+     - 600 MS/s
+   * - Delay step, one sample
+     - 1.88 ns
+     - 1.67 ns
+   * - Delay limits of 32 and 480 samples
+     - 60 to 904 ns
+     - 53 to 800 ns
+   * - Element to sum
+     - 7 cycles (6.6 ns)
+     - 7 cycles (5.8 ns)
+   * - Line-start symbol to commit
+     - 23 or 24 cycles (at most 22.6 ns)
+     - 23 or 24 cycles (at most 20.0 ns)
+   * - Commit to word 0 of a line's first frame
+     - 2 n0 + 32 cycles
+     - 2 n0 + 32 cycles
+
+Because every delay counts samples, focus tables and coarse delays written
+for the 1.88 ns sample are wrong at 1.2 GHz, and the system must write new
+ones for the 1.67 ns sample. The integration notes give the delay range in
+time at both grades.
+
+The latencies are those of the design as built, which the testbench
+measures (``element_to_uplink_cycles`` and ``line_start_cycles``) and the
+partition's unit test checks (``element_to_sum_cycles``). Before its first
+review this plan counted 6 cycles from element to sum and 22 for a line
+start. The built figures are exact and leave no allowance. A stage
+added on any of these paths moves the uplink words in time and fails the
+locked testbench.
+
+Timing budgets at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The link's 612 ps is the specification's absolute figure, 73% of the new
+period where it was 65% of the old one. The front end's 425 ps is absolute
+too. Of every period, 833 - 28 = 805 ps is left for a path after the setup
+uncertainty.
+
+.. list-table:: Tile ports
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Port
+     - Delay
+     - Inside the tile
+   * - ``dl_data``
+     - 612 ps in
+     - 833 - 612 - 28 = 193 ps, a register at the pin with no logic before it
+   * - ``ul_data``
+     - 612 ps out
+     - 193 ps from a register at the pin
+   * - ``fe_data``
+     - 425 ps in
+     - 833 - 425 - 28 = 380 ps to the partition input register, of which
+       60 ps of top wire
+   * - others
+     - 50%
+     - 388 ps
+
+Port budgets count from the mean clock arrival at the registers, so the
+clock insertion delay of a link register cancels. What enters the 193 ps is
+the register's offset from the mean arrival, which is part of the budget and
+is reported for every link register. In release 1.2 the path from the
+uplink's pin register to its pin took 133 ps of 301 ps, offset included,
+which leaves 60 ps at 833 ps.
+
+The partition's port budgets are set again for the grade, one set for all
+four placements, from release 1.2's measured shares of each path (run 26).
+Each side keeps at least 5% of the period (42 ps) above its share. The 45%
+that release 1.2 gave the top would be 375 ps at 833 ps, 36 ps below the
+top's measured 411.1 ps on the parameter bus.
+
+.. list-table:: Partition ports, one set for all four placements
+   :header-rows: 1
+   :widths: 22 14 14 50
+
+   * - Port
+     - Delay (top)
+     - Partition
+     - Reason
+   * - ``fe_data``
+     - 485 ps in
+     - 320 ps
+     - 425 ps outside the tile and 60 ps of top wire
+   * - ``prm_*``, ``fe_phase``, ``rst_n``
+     - 460 ps in
+     - 345 ps
+     - Launched by a top register in the band under the partition. Release
+       1.2's shares were 411.1 ps in the top and 257 ps in the partition,
+       so the margins are 49 and 88 ps.
+   * - ``sum_*``
+     - 424 ps out
+     - 381 ps
+     - Captured by a top register under the partition. Release 1.2's shares
+       were 176 ps in the top and 207 ps in the partition, so the margins
+       are 248 and 174 ps.
+   * - ``scan_*``
+     - 50%
+     -
+     - Shift at 100 MHz
+
+Path classes short at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The period falls by 108 ps, and uncertainty and derates stay as they were.
+Release 1.2's routed levels at 941 ps (run 26) therefore leave these classes
+of paths short at 833 ps before any change.
+
+.. list-table:: Short classes of release 1.2 at 833 ps
+   :header-rows: 1
+   :widths: 30 13 13 44
+
+   * - Class
+     - Release 1.2 at 941 ps
+     - Short at 833 ps
+     - Planned means
+   * - Partition: prefetch slice to accumulator value, 19 stages
+     - +12.3 ps
+     - 96 ps
+     - The accumulator's step sign formed a cycle ahead from registered
+       inputs
+   * - Partition: ``control_active`` to accumulator value, 23 stages
+     - +12.4 ps
+     - 96 ps
+     - The clear and mask terms formed a cycle ahead from registered
+       inputs, register copies of ``control_active`` by load
+   * - Partition: accumulator value to the adder tree's first stage,
+       21 stages
+     - +13.0 ps
+     - 95 ps
+     - A carry-save first stage in the adder tree, with the carry resolved
+       in the second
+   * - Top: CIC stages (``stage3_first_q`` and ``sum_pair_q`` into the
+       sample and integrator registers), 24 to 28 stages
+     - +41.9 ps
+     - 66 ps
+     - Split or carry-save CIC adders, register copies of
+       ``stage3_first_q`` and ``sum_pair_q`` by load
+   * - Top's share of ``prm_*`` into the partition
+     - 411.1 of 424 ps
+     - 36 ps against a top budget of 45% (375 ps)
+     - The budgets set again, 460 ps for the top (`Timing budgets at 833 ps`_)
+   * - ``ul_data`` from its pin register
+     - 133 of 301 ps
+     - none, 60 ps left of 193 ps
+     - None. The register's offset from the mean arrival is reported.
+
+The classes are closed in the following steps, in this order.
+
+1. Synthesis runs at 833 ps, area first off the short classes and for
+   timing on them. Cells are RVT by default, and SLVT only on paths that
+   stay short, with a planned share of about 20% against the
+   specification's 35%, because SLVT leakage comes out of the power goal.
+   Release 1.2 had 10.3% in the partition and 10.7% over the whole tile.
+   An SLVT cell has the footprint of its RVT cell, so a swap costs no area.
+2. Each class that placement still leaves short is restructured in the RTL
+   until placed timing before the clock tree is within 5% of the period
+   (42 ps) on every class. Logic moves across the registers that exist, and
+   no cycle is added or removed at any port. A register added in one stage
+   of a path is taken out of the same path. No multicycle or false path
+   inside ``clk`` is added without a proof or an assertion.
+3. The clock trees of both levels are built with the partition's trim as in
+   release 1.2, and the top's register skew is brought near the
+   partition's, because 28 ps of skew is 3.4% of the new period. Release
+   1.2 had 28.3 ps in the top and 19.0 ps in the partition (run 26).
+4. A class that is still short after routing and its repair returns to
+   step 2. It is listed as a miss, with its best figure and its cause, only
+   after three such attempts.
+
+Power and size at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Dynamic power rises with the clock, by the factor 941 / 833 = 1.13. Leakage
+and the 3.0 mW that sign-off adds to each focus macro do not. Release 1.2's
+23.0 mW for the partition and 107.8 mW for the tile (run 26) therefore become
+about 25.8 and 120 mW, before the new SLVT leakage and any upsizing. The
+goals stay at 30 and 135 mW, since the probe head's thermal budget does not
+change with the grade, and leave about 4 and 15 mW. The tile's goal binds
+first, because its 15 mW is 3.75 mW for each of the four partitions. The
+macros are clocked as in release 1.1, and every power figure rests on their
+typical views and is an estimate. Static IR drop rises with the power, and
+its shares stay at 2% in the partition and 1% in the top.
+
+The outline cannot grow. Four partitions of 160 um and three channels of
+4.16 um take 652.5 um of the tile's 660 um. Utilization at freeze stays at 54%
+(release 1.2: 54.3%), and the targets check allows a point either way, so
+about 80 um2 of added cell area, under 2% of the partition's cell area, fills
+the room that release 1.2 left. Area added on the short classes is therefore
+taken back elsewhere, and utilization at freeze is reported after each
+synthesis. Spares follow release 1.2's rule (`Spare cells`_), and scan and
+clock gating stay as they are.
+
+The levels ``mbf_part`` and ``mbf_tile`` of release 2.0 are built with
+every layer new, spares included. Release 2.0 has no change configuration.
