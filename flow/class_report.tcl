@@ -46,12 +46,18 @@ proc class_slack {name from to} {
     set path_end [lindex $paths 0]
     set pins [[$path_end path] pins]
     set depth [expr {max(0, [llength $pins] / 2 - 1)}]
-    # the launching register or input port, past the clock network
+    # the launching register or input port: the last clock pin before the
+    # first register output, past the clock network and its gates
     set start ""
     foreach pin [lreverse $pins] {
         set pin_name [get_full_name $pin]
-        if {[string match */CLK $pin_name] || ([get_property $pin is_port] && $pin_name ne "clk")} {
+        if {[get_property $pin is_port] && $pin_name ne "clk"} {
             set start $pin_name
+            break
+        }
+        if {[string match */CLK $pin_name]} {
+            set start $pin_name
+        } elseif {[regexp {/QN?$} $pin_name]} {
             break
         }
     }
