@@ -22,7 +22,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 all: place-tile
 
 # $(1) design, $(2) build folder, $(3) design description, $(4) files that the level's views add,
-# $(5) layouts of its blocks
+# $(5) layouts of its blocks, $(6) its blocks' clock reports, which its clock tree aims by
 define level_rules
 
 $(2)/files.txt: FORCE
@@ -96,9 +96,9 @@ $(2)/reports/summary.txt: $(foreach mode,$(MODES),$(2)/reports/placed.$(mode).me
 	@cat $$@
 
 # clock tree, with timing and hold repaired against the tree
-$(2)/6_cts.stamp: FORCE $(2)/5_repair.odb
+$(2)/6_cts.stamp: FORCE $(2)/5_repair.odb $(6)
 	@$(STAMP) $$@ $(2)/5_repair.odb flow/open.tcl flow/cts.tcl tools/pnr_hooks.tcl flow/settings/common.tcl flow/settings/$(1).tcl \
-	    constraints/$(1).sdc constraints/$(1).func.sdc
+	    constraints/$(1).sdc constraints/$(1).func.sdc $(6)
 
 $(2)/6_cts.odb: $(2)/6_cts.stamp
 	@echo "clock tree of $(1)"
@@ -115,8 +115,8 @@ $(2)/7_groute.odb: $(2)/7_groute.stamp
 	    $(PNR_RUN) flow/global_route.tcl > $(2)/7_groute.log 2>&1 || (tail -20 $(2)/7_groute.log; exit 1)
 
 # detailed route, repair on extracted wires, fill
-$(2)/8_route.stamp: FORCE $(2)/7_groute.odb
-	@$(STAMP) $$@ $(2)/7_groute.odb flow/open.tcl flow/route.tcl tools/pnr_hooks.tcl flow/settings/common.tcl flow/settings/$(1).tcl
+$(2)/8_route.stamp: FORCE $(2)/7_groute.odb $(6)
+	@$(STAMP) $$@ $(2)/7_groute.odb flow/open.tcl flow/route.tcl tools/pnr_hooks.tcl flow/settings/common.tcl flow/settings/$(1).tcl $(6)
 
 $(2)/8_route.odb: $(2)/8_route.stamp
 	@echo "detailed route of $(1)"
@@ -158,6 +158,8 @@ $(2)/reports/routed.png: $(2)/final.odb flow/picture.tcl flow/png_palette.py
 	@DESIGN=$(1) DEF=$(2)/final.def IMAGE=$(abspath $(2))/reports/routed.full.png \
 	    $(VIEWER) flow/picture.tcl > $(2)/reports/routed_picture.log 2>&1 || (tail -20 $(2)/reports/routed_picture.log; exit 1)
 	@$(PYTHON) flow/png_palette.py $(2)/reports/routed.full.png $$@
+
+$(2)/reports/clock.metrics: $(2)/reports/clock.rpt ;
 
 $(2)/reports/final.txt: $(foreach mode,$(MODES),$(2)/reports/final.$(mode).metrics) $(2)/reports/clock.rpt $(2)/reports/routed.png
 	@for mode in $(MODES); do echo "[$$$$mode]"; cat $(2)/reports/final.$$$$mode.metrics; done > $$@
@@ -207,7 +209,7 @@ T := $(BUILD)/$(TILE)
 PART_VIEWS := $(P)/views/$(PART).lef $(P)/views/$(PART)_SS.lib $(P)/views/$(PART)_TT.lib $(P)/views/$(PART)_FF.lib
 
 $(eval $(call level_rules,$(PART),$(P),$(PART_JSON),,))
-$(eval $(call level_rules,$(TILE),$(T),$(TILE_JSON),$(PART_VIEWS),$(P)/final.gds))
+$(eval $(call level_rules,$(TILE),$(T),$(TILE_JSON),$(PART_VIEWS),$(P)/final.gds,$(P)/reports/clock.metrics))
 
 # level targets
 synth-part: $(P)/1_synth.v

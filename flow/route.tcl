@@ -39,18 +39,35 @@ proc other_threshold {name step} {
     }
     return ""
 }
-# The partitions' clock pins are balanced once more on extracted wires,
-# since the tree stage judged them on estimated ones. The buffers in front
-# of an early pin take slower thresholds of the same footprint, one at a
-# time, so the routing stays as it is.
+# The partitions' clock pins are trimmed once more on extracted wires,
+# since the tree stage judged them on estimated ones, toward the same aim:
+# the top's mean register arrival less the partition's own latency. The
+# buffers in front of a pin take other thresholds of the same footprint,
+# one at a time, slower for an early pin and faster for a late one, so the
+# routing stays as it is.
 set block_clock_pins {}
 foreach inst [$block getInsts] {
     if {[info exists partition_master] && [[$inst getMaster] getName] eq $partition_master} {
         lappend block_clock_pins [$inst getName]/clk
     }
 }
+proc top_register_mean {} {
+    set times {}
+    foreach pin [all_registers -clock_pins -edge_triggered] {
+        set cell [get_cells -of_objects $pin]
+        set inst [$::block findInst [get_full_name $cell]]
+        if {[[$inst getMaster] isBlock] || [string match ICG* [get_property $cell ref_name]]} continue
+        lappend times [slow_clock_arrival $pin]
+    }
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
 if {[llength $block_clock_pins]} {
-    set latest [tcl::mathfunc::max {*}[lmap pin $block_clock_pins { slow_clock_arrival $pin }]]
+    set metrics [open $block_clock_metrics]
+    if {![regexp -line {^SS_registers_latency_mean ([\d.]+)} [read $metrics] -> block_latency]} {
+        error "clock trim: no SS register latency in $block_clock_metrics"
+    }
+    close $metrics
+    set aim [expr {[top_register_mean] - $block_latency}]
     foreach pin $block_clock_pins {
         set buffers {}
         set net [[[$block findInst [lindex [split $pin /] 0]] findITerm clk] getNet]
@@ -67,19 +84,21 @@ if {[llength $block_clock_pins]} {
         }
         set swaps 0
         foreach buffer $buffers {
-            while {$latest - [slow_clock_arrival $pin] > $block_trim_tolerance} {
-                set master [other_threshold [[$buffer getMaster] getName] slower]
+            while {abs([slow_clock_arrival $pin] - $aim) > $block_trim_tolerance} {
+                set step [expr {[slow_clock_arrival $pin] < $aim ? "slower" : "faster"}]
+                set master [other_threshold [[$buffer getMaster] getName] $step]
                 if {$master eq ""} break
                 set before [$buffer getMaster]
+                set off [expr {abs([slow_clock_arrival $pin] - $aim)}]
                 $buffer swapMaster [[ord::get_db] findMaster $master]
-                if {[slow_clock_arrival $pin] > $latest + $block_trim_tolerance} {
+                if {abs([slow_clock_arrival $pin] - $aim) >= $off} {
                     $buffer swapMaster $before
                     break
                 }
                 incr swaps
             }
         }
-        puts "clock trim: $pin at [format %.1f [slow_clock_arrival $pin]] ps of [format %.1f $latest] ps,\
+        puts "clock trim: $pin at [format %.1f [slow_clock_arrival $pin]] ps, [format %.1f $aim] ps aimed at,\
             $swaps threshold swaps on [llength $buffers] buffers"
     }
 }
@@ -221,7 +240,8 @@ if {[info exists clock_trim_registers] && $clock_trim_registers} {
 # share an extreme, one swap cannot narrow it: a swap that leaves the wider
 # spread as it is then counts if it brings the arrivals at that corner
 # closer to their mean. Instances above a partition's or a memory's clock pin stay
-# as they are.
+# as they are, and so do the link registers' own leaves, which the tree stage
+# placed on purpose.
 proc tree_output {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -271,6 +291,7 @@ proc movers_above {pin} {
             }
         }
         if {$driver eq "" || ![regexp {^(BUF|ICG)} [[$driver getMaster] getName]]} break
+        if {[string match clklink_buf* [$driver getName]]} break
         lassign [registers_below_net [tree_output $driver]] pins blocks
         if {$blocks || [llength $pins] > $::clock_trim_largest} break
         lappend movers $driver $pins

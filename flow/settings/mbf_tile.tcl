@@ -14,6 +14,8 @@ foreach corner {SS TT FF} {
     set block_libs($corner) [list $block_dir/views/mbf_part_$corner.lib]
 }
 set block_gds [list $block_dir/final.gds]
+# the partition's own mean register latency, from its clock report
+set block_clock_metrics $block_dir/reports/clock.metrics
 
 # floorplan
 set die_width 660.0
@@ -105,9 +107,29 @@ set clock_tap_distance 30
 # own report names.
 set clock_max_skew 51
 set memory_clock_lead 25
-# A clock buffer adds about 15 ps here, so a partition pin gets one only
-# when it is more than half of that early.
+# Registers at the link pins get a leaf of their own (group, ports,
+# direction, weight of hold at FF against setup at SS), placed by setup at
+# SS against hold at FF. The dl_* inputs reach their registers through hold
+# buffers alone, each about 2.5 times slower at SS than at FF; the ul_*
+# outputs meet hold without any. The limit keeps the registers inside
+# sign-off's 30 ps of port skew.
+set link_ports {
+    dl {dl_data*} in 2.5
+    ul {ul_data*} out 0.0
+}
+set link_offset_limit 20
+# The delay chain above an input group's leaf is of regular threshold, the
+# slowest at SS against FF, so that its leaf can take a net higher up the
+# tree and come early at FF without coming early at SS.
+set link_delay_buffer BUFx2_ASAP7_75t_R
+set link_chain_max 6
+# A clock buffer adds about 15 ps here, so a partition pin gets one more
+# only when it is more than half of that early.
 set block_clock_tolerance 8
+# A partition pin's first buffer is tried on the clock nets within this
+# reach (um) of it, far enough to reach the tree's second level from the
+# two middle partitions.
+set block_tap_reach 100
 # On extracted wires a pin is trimmed to within this of the latest.
 set block_trim_tolerance 3
 # Register leaves and gated branches are trimmed toward the mean arrival,
