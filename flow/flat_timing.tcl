@@ -58,6 +58,15 @@ foreach corner $corners {
         puts $metrics "${check}_wns_$corner $slack"
     }
 }
+# the link paths, whose budgets count from the mean over all registers
+foreach {name side ports} {dl_data from dl_data* ul_data to ul_data*} {
+    foreach {corner path_side check} {SS max setup FF min hold} {
+        set ends [find_timing_paths -path_delay $path_side -scenes $corner -$side [get_ports $ports] \
+            -group_path_count 1 -sort_by_slack]
+        set slack [expr {[llength $ends] ? [sta::format_time [[lindex $ends 0] slack] 1] : "none"}]
+        puts $metrics "${name}_${check}_wns_$corner $slack"
+    }
+}
 puts $metrics "setup_tns [sta::format_time [sta::total_negative_slack_cmd max] 1]"
 puts $metrics "hold_tns [sta::format_time [sta::total_negative_slack_cmd min] 1]"
 report_checks -path_delay max -group_path_count 10 > $out.setup.rpt
