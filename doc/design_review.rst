@@ -436,7 +436,16 @@ reviewed in the same way, against the requirements and the plan alone.
        ``line_start_cycles``, and the partition unit test's
        ``element_to_sum_cycles``.
 
-The run records hold no result of these tests and runs for the grade yet.
+Results of the grade (runs 28 and 29): the locked testbench passes every
+run on the RTL and both routed netlists, with 32 cycles from element to
+uplink, 24 for a line start and 1000 samples per kcycle, and the partition's
+unit test measures 7 cycles from element to sum (G1, G5). Sign-off times
+``dl_data`` at +21.7 ps setup and ``ul_data`` within it, and the class
+report gives the link registers' offsets, 14.0 to 14.6 ps and 17.6 to
+21.1 ps before the mean at SS (G2). Every synthesis of the grade is counted
+at freeze in run 28, and the kept one stands at 55.0% against 54% and its
+point of tolerance (G3). Every class has its placed and routed slack in
+runs 28 and 29, and none was short at placement (G4).
 
 The same review checked these items and found them sound:
 

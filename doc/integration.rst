@@ -134,6 +134,18 @@ chip's front-end interface must keep. In release 1.1 the paths from these
 ports into ``u_part3`` were the tile's worst hold paths (+1.7 ps at
 sign-off, after the 8 ps hold uncertainty).
 
+In release 2.0 (run 29) the flat tile meets setup by 2.8 ps at SS, on a
+path inside a partition, and hold by 7.8 ps at FF. The worst shares of the
+four placements are 478.4 ps of ``fe_data``'s 485 ps, 348.9 ps of the 460 ps
+of ``prm_*``, 307.7 ps of ``fe_phase`` and 248.1 ps of the 424 ps of
+``sum_*``. The flat tile counts the link's 193 ps from the mean arrival
+over all registers, the partitions' included. The top therefore clocks the
+two middle partitions with its own registers and the two end ones 19 and
+30 ps after them, and the link inputs then meet setup by 11.2 ps and the
+link outputs by 31.7 ps. Sign-off of the top alone, with the partitions as
+timing views, counts from the top's registers alone, and there the link
+inputs meet setup by 21.7 ps.
+
 Power
 -----
 
@@ -143,9 +155,10 @@ strap alone, the top's drop exceeds its share (see the plan's power section).
 The static IR-drop limit of 3% per rail is shared as 1% in the tile's top
 level and 2% inside each partition.
 
-At 1.2 GHz the tile is estimated at about 120 mW on the workload and a
-partition at about 25.8 mW, against goals of 135 and 30 mW (plan, section
-1.2 GHz speed grade). Release 1.2 drew 107.8 and 23.0 mW at 1.0625 GHz
+At 1.2 GHz sign-off gives 120.95 mW for the tile on the workload and
+26.03 mW for a partition (run 29), against goals of 135 and 30 mW, with
+static drops of 0.47% in the top and 0.54% inside a partition, and 1.02%
+over the flat tile, of which 0.58% is the top's share. Release 1.2 drew 107.8 and 23.0 mW at 1.0625 GHz
 (run 26). Fed along the straps, its sign-off analysis gave 0.46% for the
 tile and 0.48% inside a partition, and the flat analysis of the whole tile
 0.88%, of which 0.53% was the top's share. These figures charge each

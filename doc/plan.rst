@@ -971,44 +971,65 @@ The period falls by 108 ps, and uncertainty and derates stay as they were.
 Release 1.2's routed levels at 941 ps (run 26) therefore leave these classes
 of paths short at 833 ps before any change.
 
-.. list-table:: Short classes of release 1.2 at 833 ps
+.. list-table:: Short classes of release 1.2 at 833 ps, and release 2.0
    :header-rows: 1
-   :widths: 30 13 13 44
+   :widths: 26 11 11 26 26
 
    * - Class
      - Release 1.2 at 941 ps
      - Short at 833 ps
      - Planned means
+     - Release 2.0, placed and routed (runs 28 and 29)
    * - Partition: prefetch slice to accumulator value, 19 stages
      - +12.3 ps
      - 96 ps
      - The accumulator's step sign formed a cycle ahead from registered
        inputs
+     - +27.2 and +12.4 ps by synthesis at 833 ps alone, so the RTL was not
+       changed
    * - Partition: ``control_active`` to accumulator value, 23 stages
      - +12.4 ps
      - 96 ps
      - The clear and mask terms formed a cycle ahead from registered
        inputs, register copies of ``control_active`` by load
+     - +26.5 and +2.8 ps, the RTL not changed
    * - Partition: accumulator value to the adder tree's first stage,
        21 stages
      - +13.0 ps
      - 95 ps
      - A carry-save first stage in the adder tree, with the carry resolved
        in the second
+     - +22.7 and +12.7 ps, the RTL not changed
    * - Top: CIC stages (``stage3_first_q`` and ``sum_pair_q`` into the
        sample and integrator registers), 24 to 28 stages
      - +41.9 ps
      - 66 ps
      - Split or carry-save CIC adders, register copies of
        ``stage3_first_q`` and ``sum_pair_q`` by load
+     - +56.8 and +22.6 ps, the RTL not changed
    * - Top's share of ``prm_*`` into the partition
      - 411.1 of 424 ps
      - 36 ps against a top budget of 45% (375 ps)
      - The budgets set again, 460 ps for the top (`Timing budgets at 833 ps`_)
+     - 348.9 of 460 ps at most, flat
    * - ``ul_data`` from its pin register
      - 133 of 301 ps
      - none, 60 ps left of 193 ps
      - None. The register's offset from the mean arrival is reported.
+     - +48.9 and +16.4 ps, registers 17.6 to 21.1 ps before the mean at
+       SS; flat +31.7 ps
+   * - ``dl_data`` to its pin register
+     -
+     -
+     -
+     - +106.6 and +20.2 ps, registers 14.0 to 14.6 ps before the mean at
+       SS; flat +11.2 ps
+
+Synthesis at 833 ps, at the highest effort with area first in the
+partition, closed every class at placement with more than the plan's 5%, so
+no class reached step 2 below. The link paths were the last to close, and
+they were closed on the clock tree (`Link registers and partition clock
+pins`_).
 
 The classes are closed in the following steps, in this order.
 
@@ -1031,6 +1052,33 @@ The classes are closed in the following steps, in this order.
 4. A class that is still short after routing and its repair returns to
    step 2. It is listed as a miss, with its best figure and its cause, only
    after three such attempts.
+
+Link registers and partition clock pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The link leaves 193 ps at each pin, counted from the mean clock arrival at
+the registers, and the flat tile counts that mean over all registers, four
+fifths of which lie in the partitions. Two clocking rules of the top follow.
+
+* The registers at the ``dl_*`` and ``ul_*`` pins each get a leaf of their
+  own. An input's hold at FF is mended with buffers that cost about 2.5
+  times their FF delay at SS, so the ``dl_*`` leaf hangs from an earlier net
+  below regular-threshold buffers, whose delay falls further from SS to FF
+  than the tree's: it comes about 14 ps early at SS and earlier still at
+  FF. The ``ul_*`` leaf is placed early at SS for setup. Both stay within
+  20 ps of the mean, inside sign-off's 30 ps of port skew.
+* Each partition's clock pin is aimed at the top's mean register arrival
+  less the partition's own mean register latency (166.5 ps at SS), so that
+  the partitions' registers are clocked with the top's. The two middle
+  partitions reach the aim from the tree's first level. The two at the ends
+  of the tile lie far from the tree's upper levels and stay 19 and 30 ps
+  later, which the flat mean absorbs.
+
+Both rules cost register skew at the top. Sign-off reads 41.9 ps (release
+1.2: 28.3 ps), of which the link registers' offsets are the ends; without
+them the spread is 33.9 ps at SS and 35.3 ps at FF, against the partition's
+12.6 ps. The late end is the parameter fan-out's gated registers at SS and
+spare flops on sparse leaves at FF, as in release 1.2.
 
 Power and size at 833 ps
 ~~~~~~~~~~~~~~~~~~~~~~~~

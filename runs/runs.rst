@@ -350,3 +350,23 @@ file of its number.
      - 0
      - 5,288, 2,505, 2,505
      - clean checkout of fd22ebc (release 1.2): all three SIGNOFF PASS with the release bars, layouts and figures equal to run 26's, every own check PASS on the base and the changed tile, make signoff exit 0 in 56 minutes
+   * - 28
+     - part, tile
+     - placement, route
+     - +22.7, +48.9 placed; +2.8, +3.9 routed
+     - 0
+     - +10.2, +2.4 (flow)
+     - 0
+     - 0
+     - 5,397, 2,834
+     - 833 ps trial: no class short at placement, no RTL change; partition synthesized at the highest effort, area first (54.98% at freeze); wire rings opened in the route stage, limit misses repaired there
+   * - 29
+     - part, tile
+     - sign-off
+     - +7.2, +21.7
+     - 0
+     - +9.7, +7.3
+     - 0
+     - 0
+     - 5,348, 2,603
+     - first tile sign-off failed hold on dl_data (-7.2 ps) and flat setup (-7.9 ps); link registers on their own leaves and partition pins aimed at the top's mean: both SIGNOFF PASS, every own check PASS, flat +2.8 / +7.8 ps
