@@ -183,8 +183,16 @@ against its budget, from ``flat.func.boundary.rpt``): ``fe_data`` 478.4 of
 
 Hold buffers are the cells that the hold repairs added, counted by name in
 each routed netlist: the top's rose by 421 and the partition's fell by 299.
-Where the top's new ones stand, and how many of them follow the SLVT swaps
-of the setup repair, was not analysed.
+Traced forward through buffers to the pins they feed (a buffer that feeds
+several kinds counts in each), 553 of the top's feed the focus macros'
+inputs, against 135 in release 1.2, 882 feed scan inputs, against 931, and
+208 feed other register and port pins, against 138. The focus macros need 50 ps of hold at every input.
+Their clocks now lead the registers by 43 ps on average at SS (244.0
+against 286.6 ps), where release 1.2's led by 64 ps (228.8 against
+292.9 ps): the memory taps now stop at the candidate nearest the set lead of
+25 ps, where they had run past it. Those on functional register and port
+pins, where the setup repair's SLVT swaps at the faster clock act, rose by
+70.
 
 Worst paths
 -----------
@@ -249,4 +257,6 @@ Still open
 * The ``fe_data`` budget of the two middle partitions has 6.6 ps left in
   the flat tile, since their registers are now clocked 20 to 30 ps earlier
   than before.
-* The top's hold buffers (1,590) were not traced to their causes.
+* The focus macros' inputs take 553 hold buffers, since their clocks now
+  keep the set lead of 25 ps. A lead nearer their 50 ps of hold would save
+  most of them at the cost of their address setup; it was not tried.
