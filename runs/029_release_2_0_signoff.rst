@@ -258,5 +258,7 @@ Still open
   the flat tile, since their registers are now clocked 20 to 30 ps earlier
   than before.
 * The focus macros' inputs take 553 hold buffers, since their clocks now
-  keep the set lead of 25 ps. A lead nearer their 50 ps of hold would save
-  most of them at the cost of their address setup; it was not tried.
+  keep the set lead of 25 ps. A trial with a lead of 45 ps (scratch copy,
+  through routing) cut the top's hold buffers from 1,590 to 1,156, but the
+  macros' clocks then spread over 77 ps at SS and the flow left hold at SS
+  at -2.7 ps, so it was not kept.

@@ -370,3 +370,13 @@ file of its number.
      - 0
      - 5,348, 2,603
      - first tile sign-off failed hold on dl_data (-7.2 ps) and flat setup (-7.9 ps); link registers on their own leaves and partition pins aimed at the top's mean: both SIGNOFF PASS, every own check PASS, flat +2.8 / +7.8 ps
+   * - 30
+     - part, tile
+     - release
+     - +7.2, +21.7
+     - 0
+     - +9.7, +7.3
+     - 0
+     - 0
+     - 5,348, 2,603
+     - clean checkout of d6f2781 (release 2.0): both SIGNOFF PASS with the release bars, layouts and figures equal to run 29's, every own check PASS, make signoff exit 0 in 46 minutes
