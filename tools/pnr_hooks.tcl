@@ -2,9 +2,14 @@
 # flow scripts call these procedures, so that another tool needs only its
 # own version of this file.
 
-# clock tree with bounds on register clock slew and skew
-proc build_clock_tree {buffers max_slew max_skew} {
-    clock_tree_synthesis -buf_list $buffers -max_slew $max_slew -max_skew $max_skew
+# clock tree with bounds on register clock slew and skew, on the whole
+# clock or only below the given nets
+proc build_clock_tree {buffers max_slew max_skew {nets {}}} {
+    set options {}
+    if {[llength $nets]} {
+        lappend options -clk_nets [lmap net $nets { $net getName }]
+    }
+    clock_tree_synthesis -buf_list $buffers -max_slew $max_slew -max_skew $max_skew {*}$options
 }
 
 # timing, hold and limits on extracted parasitics, with the reroutes that
