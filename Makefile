@@ -17,7 +17,7 @@ export FLOW_HOME ?= /opt/orfs/flow
         cts-part groute-part route-part final-part \
         synth-tile floorplan-tile grid-tile gplace-tile place-tile views-tile \
         cts-tile groute-tile route-tile final-tile handoff flat-timing signoff \
-        check-part check-tile equiv-part ci ci-function ci-flow ci-early test-check-floorplan clean-flow
+        check-part check-tile equiv-part ci ci-function ci-flow ci-early test-check-floorplan test-hold-classes clean-flow
 
 all: place-tile
 
@@ -97,8 +97,8 @@ $(2)/reports/summary.txt: $(foreach mode,$(MODES),$(2)/reports/placed.$(mode).me
 
 # clock tree, with timing and hold repaired against the tree
 $(2)/6_cts.stamp: FORCE $(2)/5_repair.odb $(6)
-	@$(STAMP) $$@ $(2)/5_repair.odb flow/open.tcl flow/cts.tcl tools/pnr_hooks.tcl flow/settings/common.tcl flow/settings/$(1).tcl \
-	    constraints/$(1).sdc constraints/$(1).func.sdc $(6)
+	@$(STAMP) $$@ $(2)/5_repair.odb flow/open.tcl flow/cts.tcl flow/scan_leaf.tcl $(wildcard flow/$(1)/trunk.tcl) tools/pnr_hooks.tcl \
+	    flow/settings/common.tcl flow/settings/$(1).tcl constraints/$(1).sdc constraints/$(1).func.sdc $(6)
 
 $(2)/6_cts.odb: $(2)/6_cts.stamp
 	@echo "clock tree of $(1)"
@@ -161,9 +161,22 @@ $(2)/reports/routed.png: $(2)/final.odb flow/picture.tcl flow/png_palette.py
 
 $(2)/reports/clock.metrics: $(2)/reports/clock.rpt ;
 
-$(2)/reports/final.txt: $(foreach mode,$(MODES),$(2)/reports/final.$(mode).metrics) $(2)/reports/clock.rpt $(2)/reports/routed.png
+# every scan hop between clock leaves, with its arrivals and shift hold
+$(2)/reports/scan_hops.rpt: $(2)/final.odb flow/scan_hop_report.tcl
+	@mkdir -p $$(@D)
+	@CLOCK_TREE=built DESIGN=$(1) DATABASE=$(2)/final.odb SPEF=$(2)/$(1).@CORNER@.spef MODE=shift REPORT=$(2)/reports/scan_hops \
+	    $(PNR_RUN) flow/scan_hop_report.tcl > $(2)/reports/scan_hops.log 2>&1 || (tail -5 $(2)/reports/scan_hops.log; exit 1)
+
+# hold buffers of the routed netlist by the class of pin they feed
+$(2)/reports/hold_classes.txt: $(2)/final.v flow/hold_classes.py
+	@mkdir -p $$(@D)
+	@$(PYTHON) flow/hold_classes.py $(2)/final.v --block $(PART) --out $$@ > /dev/null
+
+$(2)/reports/final.txt: $(foreach mode,$(MODES),$(2)/reports/final.$(mode).metrics) $(2)/reports/clock.rpt $(2)/reports/routed.png \
+    $(2)/reports/hold_classes.txt
 	@for mode in $(MODES); do echo "[$$$$mode]"; cat $(2)/reports/final.$$$$mode.metrics; done > $$@
 	@cat $(2)/reports/clock.rpt >> $$@
+	@sed -n '/^class/,/^$$$$/p' $(2)/reports/hold_classes.txt >> $$@
 	@cat $$@
 
 # abstract and timing views of the routed level, one session a corner
@@ -220,7 +233,7 @@ place-part: $(P)/reports/summary.txt
 cts-part: $(P)/6_cts.odb
 groute-part: $(P)/7_groute.odb
 route-part: $(P)/8_route.odb
-final-part: $(P)/final.gds $(P)/reports/final.txt
+final-part: $(P)/final.gds $(P)/reports/final.txt $(P)/reports/scan_hops.rpt
 views-part: $(PART_VIEWS)
 check-part: $(P)/reports/checks.ok
 
@@ -232,11 +245,26 @@ place-tile: $(T)/reports/summary.txt
 cts-tile: $(T)/6_cts.odb
 groute-tile: $(T)/7_groute.odb
 route-tile: $(T)/8_route.odb
-final-tile: $(T)/final.gds $(T)/reports/final.txt
+final-tile: $(T)/final.gds $(T)/reports/final.txt $(T)/reports/trunk.rpt $(T)/reports/macro.rpt $(T)/reports/scan_hops.rpt
 views-tile: $(T)/views/$(TILE).lef $(T)/views/$(TILE)_SS.lib $(T)/views/$(TILE)_TT.lib $(T)/views/$(TILE)_FF.lib
 check-tile: $(T)/reports/checks.ok
 
 handoff: $(HANDOFF_$(PART)) $(HANDOFF_$(TILE)) flat-timing
+
+# focus-macro clock leads, setup and hold at the macro inputs, partition
+# pins, link register offsets and the top's register skew
+$(T)/reports/macro.rpt: $(T)/final.odb flow/macro_report.tcl
+	@mkdir -p $(@D)
+	@CLOCK_TREE=built DESIGN=$(TILE) DATABASE=$(T)/final.odb SPEF=$(T)/$(TILE).@CORNER@.spef REPORT=$(T)/reports/macro \
+	    $(PNR_RUN) flow/macro_report.tcl > $(T)/reports/macro.log 2>&1 || (tail -5 $(T)/reports/macro.log; exit 1)
+
+# the top's clock trunk at both corners on extracted wires, failing on a
+# partition pin window missed at either
+$(T)/reports/trunk.rpt: $(T)/final.odb flow/mbf_tile/trunk_report.tcl $(P)/reports/clock.metrics
+	@mkdir -p $(@D)
+	@CLOCK_TREE=built DESIGN=$(TILE) DATABASE=$(T)/final.odb SPEF=$(T)/$(TILE).@CORNER@.spef REPORT=$(T)/reports/trunk \
+	    $(PNR_RUN) flow/mbf_tile/trunk_report.tcl > $(T)/reports/trunk.log 2>&1 || (tail -5 $(T)/reports/trunk.log; exit 1)
+	@sed -n '/^corner/,$$p' $@
 
 # flat timing of the tile, both levels as netlists with their own
 # parasitics, one session a mode
@@ -276,7 +304,7 @@ $(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%:
 # CI on every landing: the function checks and coverage of both levels, the partition
 # through global placement with its checks and equivalence, the early
 # constraint checks of both levels, and the project's own tests
-ci: ci-function ci-flow ci-early test-check-floorplan unit test-unit-mutants test-own-checks
+ci: ci-function ci-flow ci-early test-check-floorplan test-hold-classes unit test-unit-mutants test-own-checks
 
 ci-function:
 	$(SIGNOFF_RUN) signoff/$(PART).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_$(PART)
@@ -315,6 +343,19 @@ test-check-floorplan:
 	then echo "floorplan check passed a bad floorplan"; exit 1; \
 	else cat $(BUILD)/test-check-floorplan.log; echo "floorplan check failed as expected"; fi
 
+# The hold-buffer count must give the known answer on a small netlist and
+# fail on an unknown cell and on a line it cannot parse.
+HOLD_CASES := tests/cases/hold_classes
+test-hold-classes:
+	@mkdir -p $(BUILD)
+	@$(PYTHON) flow/hold_classes.py $(HOLD_CASES)/good.v > $(BUILD)/test-hold-classes.txt
+	@diff $(HOLD_CASES)/good.expected $(BUILD)/test-hold-classes.txt
+	@for case in unknown_cell unparsed_line; do \
+	    if $(PYTHON) flow/hold_classes.py $(HOLD_CASES)/$$case.v > /dev/null; \
+	    then echo "hold-buffer count passed $$case.v"; exit 1; fi; \
+	done
+	@echo "hold-buffer count failed as expected"
+
 clean-flow:
 	rm -rf $(BUILD)
 
@@ -325,10 +366,17 @@ include flow/power.mk
 .PHONY: power-estimates
 power-estimates: power-part-placed power-part-cts power-tile-placed power-tile-cts
 
-# pictures of the routed levels for the documents, drawn by flow/picture.tcl
-doc-images: $(P)/reports/routed.png $(T)/reports/routed.png
+# pictures of the routed levels for the documents, drawn by flow/picture.tcl,
+# and the top's clock trunk over its floorplan
+$(T)/reports/trunk.png: $(T)/final.odb flow/picture.tcl flow/png_palette.py
+	@HIGHLIGHT='clktrunk_*' DESIGN=$(TILE) DEF=$(T)/final.def IMAGE=$(abspath $(T))/reports/trunk.full.png \
+	    $(VIEWER) flow/picture.tcl > $(T)/reports/trunk_picture.log 2>&1 || (tail -20 $(T)/reports/trunk_picture.log; exit 1)
+	@$(PYTHON) flow/png_palette.py $(T)/reports/trunk.full.png $@
+
+doc-images: $(P)/reports/routed.png $(T)/reports/routed.png $(T)/reports/trunk.png
 	cp $(P)/reports/routed.png doc/images/mbf_part.png
 	cp $(T)/reports/routed.png doc/images/mbf_tile.png
+	cp $(T)/reports/trunk.png doc/images/mbf_tile_trunk.png
 
 # count, area and leakage of the spare cells of each level
 build/flow/%/reports/spares.txt: build/flow/%/final.odb flow/spare_report.tcl

@@ -23,9 +23,6 @@ proc clock_arrival {pin scene} {
     }
     return $late
 }
-proc slow_clock_arrival {pin} {
-    return [clock_arrival $pin SS]
-}
 proc other_threshold {name step} {
     set order {_R _L _SL}
     foreach suffix $order {
@@ -39,71 +36,6 @@ proc other_threshold {name step} {
     }
     return ""
 }
-# The partitions' clock pins are trimmed once more on extracted wires,
-# since the tree stage judged them on estimated ones, toward the same aim:
-# the top's mean register arrival less the partition's own latency. The
-# buffers in front of a pin take other thresholds of the same footprint,
-# one at a time, slower for an early pin and faster for a late one, so the
-# routing stays as it is.
-set block_clock_pins {}
-foreach inst [$block getInsts] {
-    if {[info exists partition_master] && [[$inst getMaster] getName] eq $partition_master} {
-        lappend block_clock_pins [$inst getName]/clk
-    }
-}
-proc top_register_mean {} {
-    set times {}
-    foreach pin [all_registers -clock_pins -edge_triggered] {
-        set cell [get_cells -of_objects $pin]
-        set inst [$::block findInst [get_full_name $cell]]
-        if {[[$inst getMaster] isBlock] || [string match ICG* [get_property $cell ref_name]]} continue
-        lappend times [slow_clock_arrival $pin]
-    }
-    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-}
-if {[llength $block_clock_pins]} {
-    set metrics [open $block_clock_metrics]
-    if {![regexp -line {^SS_registers_latency_mean ([\d.]+)} [read $metrics] -> block_latency]} {
-        error "clock trim: no SS register latency in $block_clock_metrics"
-    }
-    close $metrics
-    set aim [expr {[top_register_mean] - $block_latency}]
-    foreach pin $block_clock_pins {
-        set buffers {}
-        set net [[[$block findInst [lindex [split $pin /] 0]] findITerm clk] getNet]
-        while {1} {
-            set driver ""
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    set driver [$iterm getInst]
-                }
-            }
-            if {$driver eq "" || ![string match clkblock_buf* [$driver getName]]} break
-            lappend buffers $driver
-            set net [[$driver findITerm A] getNet]
-        }
-        set swaps 0
-        foreach buffer $buffers {
-            while {abs([slow_clock_arrival $pin] - $aim) > $block_trim_tolerance} {
-                set step [expr {[slow_clock_arrival $pin] < $aim ? "slower" : "faster"}]
-                set master [other_threshold [[$buffer getMaster] getName] $step]
-                if {$master eq ""} break
-                set before [$buffer getMaster]
-                set off [expr {abs([slow_clock_arrival $pin] - $aim)}]
-                $buffer swapMaster [[ord::get_db] findMaster $master]
-                if {abs([slow_clock_arrival $pin] - $aim) >= $off} {
-                    $buffer swapMaster $before
-                    break
-                }
-                incr swaps
-            }
-        }
-        puts "clock trim: $pin at [format %.1f [slow_clock_arrival $pin]] ps, [format %.1f $aim] ps aimed at,\
-            $swaps threshold swaps on [llength $buffers] buffers"
-    }
-}
-
-
 # The top's registers are trimmed too. The tree builder balances its gated
 # branches only coarsely, so a gate or a register leaf whose registers come
 # off the mean takes another threshold of the same footprint. A threshold
@@ -182,11 +114,32 @@ proc trim_instance {inst measure} {
     return [expr {[$best getName] ne $name}]
 }
 
+# whether a clock net hangs below a link register group's own tap, whose
+# offset the tree stage chose on purpose
+proc link_branch {net} {
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return 0
+        }
+        if {[string match clktrunk_link_* [$driver getName]]} {
+            return 1
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
 # A leaf whose every load is a register clock pin. A leaf that also feeds
 # clock gates is left alone, since slowing it would delay their registers.
 proc register_leaf {leaf} {
     set net [[$leaf findITerm Y] getNet]
-    if {$net eq "NULL"} {
+    if {$net eq "NULL" || [link_branch $net]} {
         return 0
     }
     foreach iterm [$net getITerms] {
@@ -239,9 +192,9 @@ if {[info exists clock_trim_registers] && $clock_trim_registers} {
 # that narrows the wider of the two spreads most. Where several branches
 # share an extreme, one swap cannot narrow it: a swap that leaves the wider
 # spread as it is then counts if it brings the arrivals at that corner
-# closer to their mean. Instances above a partition's or a memory's clock pin stay
-# as they are, and so do the link registers' own leaves, which the tree stage
-# placed on purpose.
+# closer to their mean. Instances above a partition's or a memory's clock
+# pin stay as they are, and so do the trunk's cells and the link registers,
+# whose offsets the tree stage chose on purpose.
 proc tree_output {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -291,7 +244,7 @@ proc movers_above {pin} {
             }
         }
         if {$driver eq "" || ![regexp {^(BUF|ICG)} [[$driver getMaster] getName]]} break
-        if {[string match clklink_buf* [$driver getName]]} break
+        if {[string match clktrunk_* [$driver getName]]} break
         lassign [registers_below_net [tree_output $driver]] pins blocks
         if {$blocks || [llength $pins] > $::clock_trim_largest} break
         lappend movers $driver $pins
@@ -348,7 +301,13 @@ proc trim_better {a b} {
                   || ($widest <= $best_widest && $squares < $best_squares * 0.9999)}]
 }
 if {[info exists clock_trim_registers] && $clock_trim_registers} {
-    set trim_pins [lindex [registers_below_net [[$block findBTerm clk] getNet]] 0]
+    set trim_pins {}
+    foreach pin [lindex [registers_below_net [[$block findBTerm clk] getNet]] 0] {
+        set inst [$block findInst [join [lrange [split $pin /] 0 end-1] /]]
+        if {![link_branch [[$inst findITerm [lindex [split $pin /] end]] getNet]]} {
+            lappend trim_pins $pin
+        }
+    }
     measure_pins $trim_pins
     set first_ss [trim_spread SS]
     set first_ff [trim_spread FF]

@@ -106,32 +106,49 @@ set clock_tap_distance 30
 # the tree, and hold repair paid for the skew: 51 ps is the limit that its
 # own report names.
 set clock_max_skew 51
-set memory_clock_lead 25
-# Registers at the link pins get a leaf of their own (group, ports,
-# direction, weight of hold at FF against setup at SS), placed by setup at
-# SS against hold at FF. The dl_* inputs reach their registers through hold
-# buffers alone, each about 2.5 times slower at SS than at FF; the ul_*
-# outputs meet hold without any. The limit keeps the registers inside
-# sign-off's 30 ps of port skew.
+
+# The top's clock is a designed trunk (flow/mbf_tile/trunk.tcl), an H along
+# a row under the focus macros, from which every partition pin gets the same
+# cells and wire. The builder grows only the leaves below its taps.
+set clock_trunk flow/mbf_tile/trunk.tcl
+set trunk_buffer BUFx12f_ASAP7_75t_SL
+set trunk_threshold SL
+# The link chains are of regular threshold, the slowest at SS against FF,
+# so that a chain can move its group at one corner more than at the other.
+set trunk_delay_buffer BUFx2_ASAP7_75t_R
+set trunk_row 2.0
+# each partition pin's own buffer stands this far (um) south of the pin
+set trunk_pin_inset 2.5
+# Partition pins come this much after the top's mean less the partition's
+# latency, so that no partition's fe_data register is clocked before the
+# flat mean.
+set trunk_pin_lag 3.0
+# the window of the four pins after extraction, at SS and at FF
+set trunk_pin_window 4.0
+set trunk_pin_window_fast 5.0
+# half a delay stage, in ps
+set trunk_stage_tolerance 6.0
+# sizes that the last stage of a chain may take
+set trunk_variants {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+# A focus macro needs 50 ps of hold at its inputs and 8 ps of uncertainty
+# against 26 ps of clock to output from its fastest launching flop at FF,
+# about 35 to 40 ps of lead at FF. The tree stage aims 4 ps higher, since
+# the extracted leads came out 3 to 4 ps under the estimated ones. The lead
+# at SS is aimed at too, at the ratio that the two split branches gave.
+set trunk_memory_lead 42.0
+set trunk_memory_lead_slow 58.0
+# Link groups (group, ports, direction, weight of hold at FF against setup
+# at SS) get chains of their own. The dl_* inputs reach their registers
+# through hold buffers alone, each about 2.5 times slower at SS than at FF.
+# Placed on setup alone, the ul_* outputs came 22.8 ps early at FF and left
+# 0.7 ps of flat hold, so their hold at FF weighs twice their setup at SS.
+# The limit keeps the registers inside sign-off's 30 ps of port skew.
 set link_ports {
     dl {dl_data*} in 2.5
-    ul {ul_data*} out 0.0
+    ul {ul_data*} out 2.0
 }
 set link_offset_limit 20
-# The delay chain above an input group's leaf is of regular threshold, the
-# slowest at SS against FF, so that its leaf can take a net higher up the
-# tree and come early at FF without coming early at SS.
-set link_delay_buffer BUFx2_ASAP7_75t_R
-set link_chain_max 6
-# A clock buffer adds about 15 ps here, so a partition pin gets one more
-# only when it is more than half of that early.
-set block_clock_tolerance 8
-# A partition pin's first buffer is tried on the clock nets within this
-# reach (um) of it, far enough to reach the tree's second level from the
-# two middle partitions.
-set block_tap_reach 100
-# On extracted wires a pin is trimmed to within this of the latest.
-set block_trim_tolerance 3
+set link_chain_max 12
 # Register leaves and gated branches are trimmed toward the mean arrival,
 # at SS and at FF. A second pass narrows the spread at both corners, by at
 # most so many threshold swaps, on buffers and gates above at most so many
