@@ -24,6 +24,18 @@ CHAIN_BALANCE = 0.05
 CHANNEL_LIMIT = 12.0
 UNPLACED_MASTERS = ("FILLER", "TAPCELL")
 
+# Clock structure and hold buffers against release 2.0's routed layouts
+# (run 29), by the project's own reports.
+SCAN_HOLD_BASELINE = {"mbf_part": 859, "mbf_tile": 882}
+SCAN_HOLD_CUT = 0.75
+FOCUS_HOLD_LIMIT = 150
+TOP_HOLD_LIMIT = 900
+PIN_WINDOW = {"SS": 4.0, "FF": 5.0}
+LEAD_SPREAD_LIMIT = 10.0
+TOP_SKEW_LIMIT = 28.0
+TOP_SKEW_OFFSETS_LIMIT = 40.0
+PARTITION_SKEW_BASELINE = {"SS": 13.6, "FF": 12.0}
+
 
 class Missing(Exception):
     pass
@@ -235,6 +247,33 @@ def main():
         return (f"{max(gaps):.2f} um widest", max(gaps) <= CHANNEL_LIMIT,
                 f"{tile}/final.def, {part}/views/mbf_part.lef")
 
+    def hold_figure(directory, name):
+        path = f"{directory}/reports/hold_classes.txt"
+        fresh(path, f"{directory}/final.v")
+        return figure(path, f"hold_buffers_{name}"), path
+
+    def scan_hold(directory, design):
+        def measure():
+            value, path = hold_figure(directory, "scan_input")
+            baseline = SCAN_HOLD_BASELINE[design]
+            cut = 1 - value / baseline
+            return f"{value:g} ({100 * cut:.0f}% under {baseline})", cut >= SCAN_HOLD_CUT, path
+        return measure
+
+    def hold_limit(name, limit):
+        def measure():
+            value, path = hold_figure(tile, name)
+            return f"{value:g}", value <= limit, path
+        return measure
+
+    def report_metric(path, key, limit, at_least=False, source=None):
+        def measure():
+            value = metric(metrics(path), key, path)
+            fresh(path, source or f"{tile}/final.odb")
+            met = value >= limit if at_least else value <= limit
+            return f"{value:.1f}", met, path
+        return measure
+
     frozen = settings("mbf_part")
     row("partition utilization at freeze", f"{100 * FREEZE_UTILIZATION:.0f}%", utilization)
     row("partition utilization, routed", "report only", routed_utilization)
@@ -250,6 +289,30 @@ def main():
     row("scan chains, mbf_tile top", f"within {100 * CHAIN_BALANCE:.0f}%", chains(tile))
     row("partition outline", f"{frozen.get('die_width', 0):g} x {frozen.get('die_height', 0):g} um", outline)
     row("channel between partitions", f"<= {CHANNEL_LIMIT:g} um", channel_width)
+    row("hold buffers on scan inputs, mbf_part", f"{100 * SCAN_HOLD_CUT:.0f}% under 2.0",
+        scan_hold(part, "mbf_part"))
+    row("hold buffers on scan inputs, mbf_tile top", f"{100 * SCAN_HOLD_CUT:.0f}% under 2.0",
+        scan_hold(tile, "mbf_tile"))
+    row("hold buffers on focus-macro inputs", f"<= {FOCUS_HOLD_LIMIT}",
+        hold_limit("focus_macro_input", FOCUS_HOLD_LIMIT))
+    row("hold buffers, mbf_tile top", f"<= {TOP_HOLD_LIMIT}", hold_limit("total", TOP_HOLD_LIMIT))
+    for corner in ("SS", "FF"):
+        row(f"partition clock pin window, {corner}", f"<= {PIN_WINDOW[corner]:g} ps",
+            report_metric(f"{tile}/reports/trunk.metrics", f"{corner}_partition_pins_spread", PIN_WINDOW[corner]))
+    row("partition clock pin lag, SS", ">= 0 ps",
+        report_metric(f"{tile}/reports/trunk.metrics", "SS_partition_pins_lag_min", 0.0, at_least=True))
+    for corner in ("SS", "FF"):
+        row(f"focus-macro lead spread, {corner}", f"<= {LEAD_SPREAD_LIMIT:g} ps",
+            report_metric(f"{tile}/reports/macro.metrics", f"{corner}_focus_lead_spread", LEAD_SPREAD_LIMIT))
+    for corner in ("SS", "FF"):
+        row(f"top register skew without offsets, {corner}", f"<= {TOP_SKEW_LIMIT:g} ps",
+            report_metric(f"{tile}/reports/macro.metrics", f"{corner}_registers_skew_without_link", TOP_SKEW_LIMIT))
+        row(f"top register skew with offsets, {corner}", f"<= {TOP_SKEW_OFFSETS_LIMIT:g} ps",
+            report_metric(f"{tile}/reports/macro.metrics", f"{corner}_registers_skew", TOP_SKEW_OFFSETS_LIMIT))
+    for corner in ("SS", "FF"):
+        row(f"partition register skew, {corner}", f"<= {PARTITION_SKEW_BASELINE[corner]:g} ps",
+            report_metric(f"{part}/reports/clock.metrics", f"{corner}_registers_skew",
+                          PARTITION_SKEW_BASELINE[corner], source=f"{part}/final.odb"))
 
     widths = [max(len(str(item[column])) for item in rows) for column in range(4)]
     header = ("target", "limit", "measured", "result", "source")
