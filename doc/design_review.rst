@@ -468,3 +468,86 @@ The same review checked these items and found them sound:
   port.
 * Reset, scan shift and a line start during traffic, which stay the same in
   cycles.
+
+
+Release 2.1: clock structure and hold recovery
+----------------------------------------------
+
+The plan for release 2.1 (plan, sections Clocking and reset and Scan) was
+reviewed against release 2.0's routed layouts, measured by the project's own
+scripts in run 31.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The first plan led each focus macro's clock by about 60 ps. Release
+       1.2 led by 64 ps at SS and still needed 135 hold buffers, release 2.0
+       by 43 ps and needed 553. An input needs 58 ps at FF (50 ps of macro
+       hold and 8 ps of uncertainty) against 26 to 35 ps of clock to output,
+       and a lead built from cell stages halves from SS to FF, so 60 ps at
+       FF would take about 120 ps at SS from the address, enable and
+       gate-enable setup of a line-start path that cannot take a register.
+     - high
+     - The lead is sized at FF for the fastest launching flop and stated at
+       both corners. Run 31's setup at the macro inputs (36.9 ps at least,
+       at ``u_ram2``'s address) pays for it, so the write-buffer registers
+       stay on their band's clock. Every macro branch carries about the
+       same wire, and each chain's length and last size are chosen against
+       both corners' aims.
+     - ``flow/macro_report.tcl`` on every routed top (leads, setup at SS at
+       every input group and gate enable); hold buffers at the macro inputs
+       by ``flow/hold_classes.py``; the targets check's rows for both.
+   * - C2
+     - The first plan asked for the partition pins within 5 ps of each other
+       and 15 ps left of the ``fe_data`` budget. With every partition at the
+       flat mean, 16.4 ps is left, so a partition more than 1.4 ps before the
+       flat mean misses: pins at -2.5, -2.5, +2.5 and +2.5 ps leave 13.9 ps.
+     - medium
+     - The pins are aimed 3 ps after the top's mean less the partition's
+       latency, within 4 ps of each other at SS and 5 ps at FF, and no pin
+       may come before that mean at SS.
+     - ``flow/mbf_tile/trunk_report.tcl``, which fails on a missed window;
+       the flat boundary report of each placement.
+   * - C3
+     - The first plan matched the middle partitions' branches to the end
+       ones with added cell stages. The end branches carry about 164 um more
+       wire, which is the same at SS and FF, while added stages lose about
+       half their delay at FF, so branches matched at SS would put the end
+       pins 4.5 to 7.5 ps late at FF. The pin trim judged SS alone and
+       swapped thresholds, which also halves at FF.
+     - medium
+     - Every branch to a partition pin is an H of the same five cells and
+       the same wire, the middle ones routed out by way of the splits.
+       Stages added to the pin branches go on all four alike, the trunk's
+       cells stay out of the threshold trim, and the pin trim is gone.
+     - The trunk report at SS and FF after extraction.
+   * - C4
+     - The first plan chose each scan hop's direction between leaves on the
+       tree stage's arrivals. The trim and routing move leaf arrivals by tens
+       of ps, so a hop chosen with its launch leaf 8 ps late can end 6 ps
+       early at FF and take a buffer.
+     - medium
+     - Chains are grouped by leaf at the tree stage, which needs no
+       arrivals. A hop's direction between leaves was to be chosen on the
+       routed arrivals where the counts called for it; the grouping alone
+       cut the scan-input hold buffers by 89% at both levels, so no
+       direction is chosen.
+     - ``flow/scan_hop_report.tcl`` on both routed levels (every hop between
+       leaves with its arrivals, shift hold and buffers); the scan shift
+       simulation through every chain.
+
+The same review found these sound: the hold-buffer figures of release 2.0
+(4 x 1,783 + 1,590 = 8,722) and the top's class targets against a total of
+900, hops inside one leaf meeting hold at FF without buffers, the focus
+macros' outputs (setup ample, hold trivial), 414 focus-macro inputs with
+50 ps of hold at every corner, room for the trunk under the centre macro,
+the trunk's power, the ``prm_*`` and ``sum_*`` margins, spare flops leading
+the chains and chain balance.
+

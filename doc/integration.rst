@@ -45,9 +45,38 @@ Clock and reset
 
 ``clk`` enters at the centre of the south edge and runs at 1.2 GHz (833 ps)
 in operation and at 100 MHz in scan shift. The tile's Liberty view carries
-its clock insertion delay (about 278 ps at SS and 172 ps at FF in release
-1.1, run 23). The chip's tree should balance the tile's clock pin against its
-other loads with that latency. ``rst_n`` is synchronous to ``clk`` and is
+its clock insertion delay. In release 2.1 the top's registers see 299.7 ps
+at SS and 188.8 ps at FF on average, and the partitions' registers as much
+within 2 ps in the flat tile (run 32). The chip's tree should balance the
+tile's clock pin against its other loads with that latency.
+
+Inside the tile a trunk drives the four partition clock pins over equal
+branches, and the pins arrive together:
+
+.. list-table:: Clock arrival inside the tile, release 2.1 (run 32)
+   :header-rows: 1
+
+   * - Point
+     - SS (ps)
+     - FF (ps)
+   * - Partition clock pins ``u_part0`` to ``u_part3``, mean and spread
+     - 144.8, 1.6
+     - 97.0, 0.9
+   * - Top registers, mean
+     - 299.7
+     - 188.8
+   * - ``dl_data`` link registers (9), offset from the mean
+     - -8.0
+     - -17.5
+   * - ``ul_data`` link registers (20), offset from the mean
+     - +1.2
+     - -11.2
+
+The link registers' offsets are deliberate: each group takes the chain
+length that scores best for setup at SS against hold at FF, within 20 ps of
+the mean at both corners, and an input group is never late at SS. The
+link's 193 ps at the pins count from the mean register arrival, so the chip
+sees the tile's link registers at these offsets from the tile's latency. ``rst_n`` is synchronous to ``clk`` and is
 registered at the pin, so it needs the chip's reset synchronizer ahead of it.
 
 Ports
@@ -133,6 +162,14 @@ paths across the boundary. Hold on the ``fe_data`` ports is timed with
 chip's front-end interface must keep. In release 1.1 the paths from these
 ports into ``u_part3`` were the tile's worst hold paths (+1.7 ps at
 sign-off, after the 8 ps hold uncertainty).
+
+In release 2.1 (run 32) the flat tile meets setup by 0.6 ps at SS, on the
+partition's own path from ``control_active`` to an accumulator, and hold by
+5.8 ps at SS and 7.1 ps at FF. The four partitions' registers lie within
+1.6 ps of each other (298.7 to 300.3 ps at SS), and the worst shares are
+472.9 ps of ``fe_data``'s 485 ps, 402.8 ps of ``prm_*``, 371.6 ps of
+``fe_phase`` and 309.3 ps of ``sum_*``. The link inputs meet setup by
+31.8 ps and the outputs by 11.7 ps, hold by 12.6 and 7.1 ps at FF.
 
 In release 2.0 (run 29) the flat tile meets setup by 2.8 ps at SS, on a
 path inside a partition, and hold by 7.8 ps at FF. The worst shares of the

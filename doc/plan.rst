@@ -426,30 +426,97 @@ unused area holds decoupling cells.
 Clocking and reset
 ------------------
 
-``clk`` enters at the centre of the south edge. The top's tree drives its own
-registers, the three focus macros and the ``clk`` pin of each partition, where
-the partition's own tree takes over. The top's tree is balanced against the
-insertion delay that the partition's timing view gives, so that registers on
-both sides of a partition port see the same mean arrival.
+``clk`` enters at the centre of the south edge. The top's clock is a trunk
+built by ``flow/mbf_tile/trunk.tcl``, which finds the partition pins, the
+focus-macro gates and the register groups by query. The port drives a spine
+buffer at the centre of the four partition pins, in the row under the focus
+macros. The spine drives an arm to each side and each arm a split midway
+between two partition pins, and each split drives a node under each of its
+two pins. Every partition pin therefore sees the same five stages of
+``BUFx12f_ASAP7_75t_SL`` and the same wire, about 164 um along the row and
+87 um up to the pin. The two middle pins reach their node by way of the
+split, so their branches carry the 164 um that the end branches need. This
+matters because wire delay is the same at SS and FF while a cell stage loses
+about half of its delay at FF, so branches matched with extra cells would
+meet at one corner only. A pin buffer under each pin drives it, and stages
+added to the pin branches are added on all four alike.
 
-Every macro clock pin is driven by a clock gate in the macro's wrapper. A
-delay-line macro has one gate on ``rclk``, enabled by its read enable, and one
-on ``wclk``, enabled by its write enable. A focus macro has one on ``clk``,
-enabled by its chip enable. The gates stand beside the macro's clock pins, and
-the trees are built with every gate in place and the port registers' clock
-arrival within the partition's port budgets. A delay-line macro is clocked
-with the registers beside it. A focus macro needs 50 ps of hold on each of its
-414 inputs at every corner, so its gate takes its clock from higher up the
-tree until the macro's clock pin leads the registers beside it by 25 ps, which
-its address inputs' setup slack pays for.
+The trunk has a tap for each group of the band, one for each focus macro
+and one for each link register group:
 
-The tree builder balances gated branches against free ones coarsely, so at
-both levels the routed tree is trimmed: each clock gate and register leaf
-buffer whose registers stand off the mean arrival by more than 8 ps at SS or
-at FF moves to another threshold, and a second pass narrows the spread of
-register arrivals at both corners by up to 300 further swaps. In the
-partition the trim took the register skew from 48.7 to 19.8 ps at SS in the
-flow with the spares placed (run 25 record).
+.. list-table:: Taps of the top's clock trunk
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Tap
+     - Branch point
+     - Sinks
+   * - Band group 0 to 3
+     - The node under partition 0 to 3
+     - Every top register and clock gate nearer that partition's pin than
+       any other, the CIC and fan-out under it included
+   * - Focus macro ``u_ram0``, ``u_ram2``
+     - The west and east split
+     - The macro's clock gate and the buffer at the macro's clock pin
+   * - Focus macro ``u_ram1``
+     - A spine of its own beside the main one, with its head at the west
+       arm
+     - As above
+   * - Link groups ``dl`` and ``ul``
+     - The band head of the nearest partition
+     - The registers at the ``dl_data`` and ``ul_data`` pins
+
+Every branch starts with a head buffer at its branch point, so that stages
+added below it leave the load on the trunk as it was. The tree builder grows
+only the leaves below the taps, the gated branches first, so that the trees
+below the taps are balanced against the time behind each gate. The trunk
+cells are then held (``dont_touch``) and kept out of the threshold trim.
+
+The stage then aims the branches on estimated wires at SS. The latest band
+group, or the partition pins plus the partition's mean latency less 3 ps if
+those are later, sets the aim of the top's registers, and the other band
+groups are delayed onto it by regular-threshold stages whose last stage
+takes the size and threshold nearest the aim. The partition pins are aimed
+3 ps after the top's mean less the partition's mean latency, so that no
+partition's ``fe_data`` register is clocked before the flat mean. A focus
+macro needs 50 ps of hold at each of its 414 inputs at every corner, since
+it has a typical view only, so with 8 ps of uncertainty an input needs
+58 ps, against 26 ps of clock to output from the fastest launching flop at
+FF. Each macro's clock therefore leads its launching registers by 35 to
+40 ps at FF, which is 50 to 60 ps at SS, and its address, enable and
+gate-enable setup pays for that without moving the write-buffer registers
+(at least 36.9 ps of setup at a macro input in release 2.0). Each chain
+keeps the length, as found or one stage longer, and the size of its last
+stage that come nearest an aim of 42 ps at FF and 58 ps at SS on estimated
+wires, since chains of different lengths drift apart from FF to SS; the
+extracted leads come out some 4 ps lower. The centre macro
+has a spine of its own with its head at the west arm, so that its branch
+carries about as much wire as the other two and the three leads hold at
+both corners. The link groups take the chain length that scores best for
+setup at SS against hold at FF within 20 ps of the mean at both corners,
+and they are the deliberate offsets of the top's skew.
+
+After extraction ``flow/mbf_tile/trunk_report.tcl`` reports every trunk cell
+at both corners and the partition pins against their aim, and it fails when
+the pins spread over more than 4 ps at SS or 5 ps at FF, or when a pin comes
+before the top's mean less the partition's latency at SS.
+``flow/macro_report.tcl`` reports each macro's lead at both corners, the
+setup at SS and hold at FF at every macro input group and gate enable, the
+link groups' offsets and the top's skew with and without them.
+
+In the partition, every macro clock pin is driven by a clock gate in the
+macro's wrapper. A delay-line macro has one gate on ``rclk``, enabled by its
+read enable, and one on ``wclk``, enabled by its write enable. A focus macro
+has one on ``clk``, enabled by its chip enable. The gates stand beside the
+macro's clock pins and are held there (the timing repair moved one 17 um off
+its pin). The partition's tree is the builder's, with every gate in place
+and each delay-line macro clocked with the registers beside it.
+
+At both levels the routed tree below the taps is trimmed: each clock gate and
+register leaf buffer whose registers stand off the mean arrival by more than
+8 ps at SS or at FF moves to another threshold, and a second pass narrows the
+spread of register arrivals at both corners by up to 300 further swaps. The
+trunk's cells and the link groups stay as they are.
 
 Every clock gate is an ICG cell behind one wrapper, with its test enable on
 ``scan_en``, so every gate is open in scan shift. A gate's enable is timed as
@@ -468,7 +535,15 @@ Every flop is a scan flop. Each partition has four chains on ``scan_in[3:0]``
 and ``scan_out[3:0]``, and the top four of its own. At the tile, chains 4p to
 4p + 3 belong to partition p and 16 to 19 to the top. Chains are stitched by
 placement after a first global placement and balanced within 5% in length
-inside each level. They cannot be balanced across levels, since a partition
+inside each level. Once the clock tree is built, ``flow/scan_leaf.tcl``
+stitches them again by clock leaf, with the same lengths: a chain passes
+through every flop of one leaf buffer before it moves on, leaves are taken
+in order of place as the first stitch takes its flops, and the spare flops
+still lead each chain. A hop inside one leaf meets hold at FF with 25 to
+35 ps of clock to output against 8 ps of uncertainty, so only the hops
+between leaves can need a hold buffer. ``flow/scan_hop_report.tcl`` lists
+every such hop after routing with its arrivals at SS and FF, its shift hold
+slack and its buffers. Lock-up latches are not used. They cannot be balanced across levels, since a partition
 holds about twice as many flops per chain as the top. Shift runs at 100 MHz.
 
 

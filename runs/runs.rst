@@ -380,3 +380,23 @@ file of its number.
      - 0
      - 5,348, 2,603
      - clean checkout of d6f2781 (release 2.0): both SIGNOFF PASS with the release bars, layouts and figures equal to run 29's, every own check PASS, make signoff exit 0 in 46 minutes
+   * - 31
+     - part, tile
+     - measurement
+     - +7.2, +21.7
+     - 0
+     - +9.7, +7.3
+     - 0
+     - 0
+     - 5,348, 2,603
+     - release 2.0's layouts by the new scripts: hold buffers by class (scan inputs 859 and 882, focus macros 553), focus-macro leads 17 to 44 ps at FF, partition pins spread over 31 to 33 ps
+   * - 32
+     - part, tile
+     - sign-off
+     - +6.1, +32.0
+     - 0
+     - +10.6, +6.3
+     - 0
+     - 0
+     - 5,287, 2,491
+     - top clock as a designed trunk and scan chains by clock leaf: both SIGNOFF PASS, every own check PASS; top hold buffers 1,590 to 288, scan-input ones 89% fewer at both levels, pins within 1.6 ps; flat setup +0.6 ps and tile power +0.30 mW listed
