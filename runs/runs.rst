@@ -400,3 +400,13 @@ file of its number.
      - 0
      - 5,287, 2,491
      - top clock as a designed trunk and scan chains by clock leaf: both SIGNOFF PASS, every own check PASS; top hold buffers 1,590 to 288, scan-input ones 89% fewer at both levels, pins within 1.6 ps; flat setup +0.6 ps and tile power +0.30 mW listed
+   * - 33
+     - part, tile
+     - release
+     - +6.1, +32.0
+     - 0
+     - +10.6, +6.3
+     - 0
+     - 0
+     - 5,287, 2,491
+     - clean checkout of d168843 (release 2.1): both SIGNOFF PASS with the release bars, record check against run 32 passed, layouts equal to run 32's, every own check PASS, make signoff exit 0 in 56 minutes
