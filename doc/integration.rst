@@ -217,18 +217,20 @@ address 0 (see the interface specification, section Dead-element mask). To
 mask elements in a running system:
 
 #. After reset every element is live. Send one forward packet to each
-   partition whose mask is not zero: the control symbol 0x40 + p for
+   partition whose mask is not zero: the control symbol 0x140 + p for
    partition p, a data symbol 0x00 for entry address 0, then eight data
    symbols with mask bits 7 to 0, 15 to 8, and so on up to 63 to 56 (bit e
    masks element e of the partition, that is ``fe_data`` bit 64p + e of the
    tile), then four data symbols of any value.
-#. Leave at least one idle symbol between two forward packets: a packet that
-   ends while an earlier entry still waits is dropped.
+#. Of the forward packets and register-0 configuration packets that end in
+   cycles 1 to 17 after an accepted line-start symbol, only the first takes
+   effect, and the others are dropped.
 #. Send the line start. A mask whose forward packet ended before the
    line-start symbol takes effect at that line's commit, 23 or 24 cycles
    after the symbol, and holds for the whole line. One that ends up to 18
    cycles after the symbol still does (its entry waits for the burst and
-   reaches the partition by cycle 21). Later ones wait for the next line.
+   reaches the partition by cycle 21), and one that ends 19 cycles after it
+   does when the commit falls in cycle 24. Later ones wait for the next line.
 #. To clear the mask, write zeros the same way. A reset clears every mask.
 
 The chip's test program can check a mask on the uplink: a subarray whose

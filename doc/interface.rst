@@ -112,9 +112,9 @@ Let t0 be the first cycle after a reset in which ``rst_n`` is high. Then:
   progress when ``rst_n`` falls is lost.
 * ``fe_phase`` is low in every cycle up to t0 + 1, high in t0 + 2, and toggles
   in every cycle after that.
-* With r the first cycle in which ``rst_n`` is low, ``ul_data`` carries idle
-  words and ``fe_phase`` is low from cycle r + 1 until the first frame of the
-  first line after reset.
+* With r the first cycle in which ``rst_n`` is low, ``fe_phase`` is low from
+  cycle r + 1 up to t0 + 1, and ``ul_data`` carries idle words from cycle
+  r + 1 until the first frame of the first line after reset.
 * Every pending table write, configuration entry and line load is lost.
   The control word returns to its reset value and no line runs until the
   next line start.
@@ -475,8 +475,9 @@ Partition ports
      - in
      - 1
      - south
-     - The tile's ``fe_phase`` one cycle late, so low up to the partition's
-       t0 + 2 and then toggling in every cycle. In a cycle with ``fe_phase``
+     - The tile's ``fe_phase`` one cycle late, so first high in the
+       partition's first cycle out of reset (the tile's t0 + 3) and then
+       toggling in every cycle. In a cycle with ``fe_phase``
        high the partition takes the ``fe_data`` of the cycle before into its
        delay lines. The partition relies on this pattern.
    * - ``fe_data``
@@ -538,7 +539,8 @@ Partition ports
    * - 1
      - The same as 0, for group 15, and then the commit.
    * - 2
-     - Control word in ``prm_data[15:0]``.
+     - Control word in ``prm_data[15:0]``. ``prm_addr`` and
+       ``prm_data[95:16]`` are ignored.
    * - 3
      - The dead-element mask in ``prm_data[63:0]`` at ``prm_addr`` = 0. Other
        addresses are reserved and ignored (`Dead-element mask`_).
@@ -551,15 +553,15 @@ in which the partition's ``fe_phase`` input is low.
 
 The partition is in reset in the cycle after its ``rst_n`` input is low. It
 ignores ``prm_valid`` and writes no sample in that cycle, and ``sum_valid`` is
-low.
+low. Its control word returns to 0x5004.
 
 At LANES = 32, sum n of subarrays 0 and 1 leaves the partition with
 ``sum_pair`` = 0 in cycle C + 2n + 6, and sum n of subarrays 2 and 3 with
 ``sum_pair`` = 1 in cycle C + 2n + 7. At LANES = 16 the pairs leave in cycles
 C + 4n + 8 and C + 4n + 9. ``sum_valid`` is high exactly in the cycles of valid
 sums. In other cycles ``sum_data`` is undefined and ``sum_pair`` is low,
-except in the first cycle of a reset, in which ``sum_pair`` still shows the
-pair of the cycle before. ``sum_pair`` is meaningful only with ``sum_valid``.
+except in the first cycle of a reset, in which ``sum_pair`` is 1 if a pair-1
+sum was due in that cycle. ``sum_pair`` is meaningful only with ``sum_valid``.
 The path from an element's sample leaving its prefetch slice to its sum at
 the port is given in `Latencies`_.
 
