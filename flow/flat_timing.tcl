@@ -72,6 +72,27 @@ puts $metrics "hold_tns [sta::format_time [sta::total_negative_slack_cmd min] 1]
 report_checks -path_delay max -group_path_count 10 > $out.setup.rpt
 report_checks -path_delay min -group_path_count 10 > $out.hold.rpt
 
+# Paths launched or captured by a delay-line macro, whose arcs carry the
+# macro derate. Four copies of eight macros are expected.
+set regfiles [get_cells -hierarchical -filter "ref_name == fakeregfile_64x64" *]
+if {[llength $regfiles] != 32} {
+    error "[llength $regfiles] delay-line macros found, 32 expected"
+}
+foreach corner $corners {
+    foreach {side check} {max setup min hold} {
+        foreach {direction name} {from launch to capture} {
+            set ends [find_timing_paths -path_delay $side -scenes $corner -$direction $regfiles \
+                -group_path_count 1 -sort_by_slack]
+            if {![llength $ends]} {
+                error "no $check path at $corner with a delay-line macro as $name"
+            }
+            puts $metrics "regfile_${name}_${check}_wns_$corner [sta::format_time [[lindex $ends 0] slack] 1]"
+        }
+        report_checks -path_delay $side -scenes $corner -from $regfiles -group_path_count 3 \
+            > $out.regfile.$check.$corner.rpt
+    }
+}
+
 # Paths across the partition boundary, with the share of the period that
 # the top takes on each side, from the mean clock arrival at the
 # partition's registers. The partition's port budgets give the top that
