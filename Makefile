@@ -34,7 +34,7 @@ $(2)/files.txt: FORCE
 # synthesis
 $(2)/1_synth.stamp: FORCE $(2)/files.txt $(4)
 	@$(STAMP) $$@ @$(2)/files.txt tools/synth.tcl flow/settings/common.tcl flow/settings/$(1).tcl \
-	    constraints/$(1).sdc constraints/$(1).func.sdc $(4)
+	    constraints/$(1).sdc $(wildcard constraints/$(1).cells.sdc) constraints/$(1).func.sdc $(4)
 
 $(2)/1_synth.v: $(2)/1_synth.stamp
 	@echo "synthesis of $(1)"
@@ -45,7 +45,7 @@ $(2)/1_synth.v: $(2)/1_synth.stamp
 # floorplan with the scan swap
 $(2)/2_floorplan.stamp: FORCE $(2)/1_synth.v $(4)
 	@$(STAMP) $$@ $(2)/1_synth.v flow/open.tcl flow/$(1)/floorplan.tcl flow/scan_swap.tcl \
-	    flow/settings/common.tcl flow/settings/$(1).tcl constraints/$(1).sdc constraints/$(1).func.sdc $(4)
+	    flow/settings/common.tcl flow/settings/$(1).tcl constraints/$(1).sdc $(wildcard constraints/$(1).cells.sdc) constraints/$(1).func.sdc $(4)
 
 $(2)/2_floorplan.odb: $(2)/2_floorplan.stamp
 	@echo "floorplan of $(1)"
@@ -98,7 +98,7 @@ $(2)/reports/summary.txt: $(foreach mode,$(MODES),$(2)/reports/placed.$(mode).me
 # clock tree, with timing and hold repaired against the tree
 $(2)/6_cts.stamp: FORCE $(2)/5_repair.odb $(6)
 	@$(STAMP) $$@ $(2)/5_repair.odb flow/open.tcl flow/cts.tcl flow/scan_leaf.tcl $(wildcard flow/$(1)/trunk.tcl) tools/pnr_hooks.tcl \
-	    flow/settings/common.tcl flow/settings/$(1).tcl constraints/$(1).sdc constraints/$(1).func.sdc $(6)
+	    flow/settings/common.tcl flow/settings/$(1).tcl constraints/$(1).sdc $(wildcard constraints/$(1).cells.sdc) constraints/$(1).func.sdc $(6)
 
 $(2)/6_cts.odb: $(2)/6_cts.stamp
 	@echo "clock tree of $(1)"
@@ -140,7 +140,7 @@ $(2)/final.gds: $(2)/final.odb flow/gds_merge.py flow/gds_args.tcl $(5)
 	    > $(2)/gds.log 2>&1 || (tail -20 $(2)/gds.log; exit 1)
 
 # routed timing with extracted parasitics, in each mode, and the clock
-$(2)/reports/final.%.metrics: $(2)/final.odb flow/report.tcl constraints/$(1).sdc constraints/$(1).%.sdc
+$(2)/reports/final.%.metrics: $(2)/final.odb flow/report.tcl constraints/$(1).sdc $(wildcard constraints/$(1).cells.sdc) constraints/$(1).%.sdc
 	@mkdir -p $(2)/reports
 	@CLOCK_TREE=built DESIGN=$(1) DATABASE=$(2)/final.odb MODE=$$* SPEF=$(2)/$(1).@CORNER@.spef \
 	    REPORT=$(2)/reports/final.$$* SDC_OUT=$(2)/$(1).$$*.sdc \
@@ -180,7 +180,7 @@ $(2)/reports/final.txt: $(foreach mode,$(MODES),$(2)/reports/final.$(mode).metri
 	@cat $$@
 
 # abstract and timing views of the routed level, one session a corner
-$(2)/views/$(1)_%.lib: $(2)/final.odb flow/views.tcl constraints/$(1).sdc constraints/$(1).func.sdc
+$(2)/views/$(1)_%.lib: $(2)/final.odb flow/views.tcl constraints/$(1).sdc $(wildcard constraints/$(1).cells.sdc) constraints/$(1).func.sdc
 	@CLOCK_TREE=built DESIGN=$(1) DATABASE=$(2)/final.odb CORNER=$$* SPEF=$(2)/$(1).@CORNER@.spef VIEWS=$(2)/views \
 	    $(PNR_RUN) flow/views.tcl > $(2)/views.$$*.log 2>&1 || (tail -20 $(2)/views.$$*.log; exit 1)
 
@@ -268,7 +268,8 @@ $(T)/reports/trunk.rpt: $(T)/final.odb flow/mbf_tile/trunk_report.tcl $(P)/repor
 
 # flat timing of the tile, both levels as netlists with their own
 # parasitics, one session a mode
-$(T)/flat/flat.%.metrics: $(P)/final.odb $(T)/final.odb flow/flat_timing.tcl constraints/$(TILE).sdc constraints/$(TILE).%.sdc
+$(T)/flat/flat.%.metrics: $(P)/final.odb $(T)/final.odb flow/flat_timing.tcl constraints/$(TILE).sdc constraints/$(TILE).%.sdc \
+    constraints/$(PART).cells.sdc
 	@mkdir -p $(T)/flat
 	@echo "flat timing of $(TILE), $*"
 	@MODE=$* PART_DIR=$(P) TILE_DIR=$(T) REPORT=$(T)/flat/flat.$* \

@@ -9,20 +9,9 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The delay-line macros come with a typical view only, so their arcs carry
-# a 10% derate in place of the 5% on characterized cells.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
-
-# A write-buffer column loads only in the write cycle of its own sample (0
-# to 6) and the macro word is written only in that of sample 7, so no
-# column changes at a clock edge that writes its macro. Hold from the
-# columns to the macro's data pins is therefore not checked. The unit test
-# write_buffer asserts that a column and the write port are never clocked
-# in one cycle. In shift mode every write carries chain contents, which
-# nothing reads back.
-set_false_path -hold -from [get_cells {g_slice*.u_write_buffer.g_column*}] \
-    -to [get_pins {g_slice*.u_macro.u_regfile/wdata_in*}]
+# the partition's own cells: the delay-line macros' derate and the
+# write-buffer hold exception
+source constraints/mbf_part.cells.sdc
 
 # Holds scan_en at the mode's value (0 in func, 1 in shift) so that each mode
 # times only the flop input it uses.

@@ -43,12 +43,21 @@ set ::clock_tree_built 1
 read_sdc constraints/$design.$mode.sdc
 set_propagated_clock [all_clocks]
 
-# The partition's own hold exception, on each copy: no write-buffer
-# column changes at an edge that writes its macro.
+# The partition's constraints on its own cells (the delay-line macros'
+# derate and the write-buffer hold exception), from the file that the
+# partition reads too, on each copy. The file's names count from
+# part_scope. The rest of the partition's
+# constraints is the tile's already (clock, uncertainty, derate, scan_en
+# held through the tile's port) or stands for the tile around it (port
+# delays, load and driver), which the flat run times as built.
 foreach partition $partitions {
-    set_false_path -hold -from [get_cells $partition/g_slice*.u_write_buffer.g_column*] \
-        -to [get_pins $partition/g_slice*.u_macro.u_regfile/wdata_in*]
+    set part_scope $partition/
+    source constraints/mbf_part.cells.sdc
+    if {![llength $write_columns] || ![llength $write_ports]} {
+        error "the write-buffer hold exception finds no cells or pins in $partition"
+    }
 }
+unset part_scope
 
 set metrics [open $out.metrics w]
 foreach corner $corners {
