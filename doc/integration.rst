@@ -47,8 +47,8 @@ Clock and reset
 in operation and at 100 MHz in scan shift. The tile's Liberty view carries
 its clock insertion delay. In release 2.1 the top's registers see 299.7 ps
 at SS and 188.8 ps at FF on average, and the partitions' registers as much
-within 2 ps in the flat tile (run 32). The chip's tree should balance the
-tile's clock pin against its other loads with that latency.
+within 2 ps in the flat tile (runs 32 and 35). The chip's tree should
+balance the tile's clock pin against its other loads with that latency.
 
 Inside the tile a trunk drives the four partition clock pins over equal
 branches, and the pins arrive together:
@@ -163,10 +163,14 @@ chip's front-end interface must keep. In release 1.1 the paths from these
 ports into ``u_part3`` were the tile's worst hold paths (+1.7 ps at
 sign-off, after the 8 ps hold uncertainty).
 
-In release 2.1 (run 32) the flat tile meets setup by 0.6 ps at SS, on the
-partition's own path from ``control_active`` to an accumulator, and hold by
-5.8 ps at SS and 7.1 ps at FF. The four partitions' registers lie within
-1.6 ps of each other (298.7 to 300.3 ps at SS), and the worst shares are
+On the layouts of release 2.1, with the delay-line macros at the plan's
+10% as in the partition's own sign-off (run 35, commit d302bfc), the flat
+tile meets setup by 0.6 ps at SS, on the partition's own path from
+``control_active`` to an accumulator, and hold by 5.8 ps at SS and 7.1 ps
+at FF. Paths that a delay-line macro launches meet setup by 462.7 ps at SS
+and hold by 142.9 ps at SS and 167.5 ps at FF; paths that one captures
+meet setup by 29.4 ps and hold by 20.3 ps at FF. The four partitions'
+registers lie within 1.6 ps of each other (298.7 to 300.3 ps at SS), and the worst shares are
 472.9 ps of ``fe_data``'s 485 ps, 402.8 ps of ``prm_*``, 371.6 ps of
 ``fe_phase`` and 309.3 ps of ``sum_*``. The link inputs meet setup by
 31.8 ps and the outputs by 11.7 ps, hold by 12.6 and 7.1 ps at FF.

@@ -356,7 +356,10 @@ The top register that launches or captures each partition port stands in the
 band directly under that partition, in a place that is the same for all four
 copies. The partition budgets are therefore the same for every placement.
 Flat timing of the tile with the extracted parasitics of both levels is the
-final judge of these paths.
+final judge of these paths. It reads the tile's constraints, and applies to
+each partition copy the partition's constraints on its own cells (the
+delay-line macros' 10% derate and the write-buffer hold exception) from the
+same file that the partition's constraints read.
 
 
 Floorplan

@@ -410,3 +410,23 @@ file of its number.
      - 0
      - 5,287, 2,491
      - clean checkout of d168843 (release 2.1): both SIGNOFF PASS with the release bars, record check against run 32 passed, layouts equal to run 32's, every own check PASS, make signoff exit 0 in 56 minutes
+   * - 34
+     - flat tile
+     - flat timing
+     - +0.6
+     - 0
+     - +7.1
+     -
+     -
+     - 5,287, 2,491
+     - release 2.1's layouts: flat timing had the delay-line macros at 5%; at the partition's 10% their launched paths lose 10.9 ps (setup +473.6 to +462.7 at SS, hold +178.4 to +167.5 at FF), the flat worst slacks stay
+   * - 35
+     - part, tile
+     - sign-off
+     - +6.1, +32.0
+     - 0
+     - +10.6, +6.3
+     - 0
+     - 0
+     - 5,287, 2,491
+     - clean checkout of d302bfc, flat timing with the partition's constraints on its own cells: both SIGNOFF PASS, layouts equal to release 2.1's, flat setup +0.6 and hold +5.8 / +7.1 ps at the plan's derates, every own check PASS
