@@ -429,4 +429,4 @@ file of its number.
      - 0
      - 0
      - 5,287, 2,491
-     - clean checkout of d302bfc, flat timing with the partition's constraints on its own cells: both SIGNOFF PASS, layouts equal to release 2.1's, flat setup +0.6 and hold +5.8 / +7.1 ps at the plan's derates, every own check PASS
+     - clean checkout of d302bfc, flat timing with the partition's constraints on its own cells: both SIGNOFF PASS, layouts equal to run 34's build of 8ccfab6 (release 2.1's sources), flat setup +0.6 and hold +5.8 / +7.1 ps at the plan's derates, every own check PASS
